@@ -1,0 +1,121 @@
+// Register port: four-phase handshake in reg_clk, accesses carried out in clk.
+module reg_port (
+    input  wire        reg_clk,
+    input  wire        reg_sync_n,       // reg_rst_n in reg_clk
+    input  wire        reg_core_sync_n,  // rst_n in reg_clk
+    input  wire        reg_req,
+    input  wire        reg_write,
+    input  wire [15:0] reg_addr,
+    input  wire [31:0] reg_wdata,
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+
+    input  wire        clk,
+    input  wire        core_reset_n,     // rst_n logic reset in clk
+    input  wire        core_reg_sync_n,  // reg_rst_n in clk
+    output reg         acc_valid,
+    output reg         acc_write,
+    output reg  [15:0] acc_addr,
+    output reg  [31:0] acc_wdata,
+    input  wire [31:0] acc_rdata
+);
+
+wire reg_run  = reg_sync_n && reg_core_sync_n;
+wire core_run = core_reset_n && core_reg_sync_n;
+wire req_sync;
+wire ack_sync;
+
+reg        req_level;
+reg        ack_level_seen;
+reg        cap_write;
+reg [15:0] cap_addr;
+reg [31:0] cap_wdata;
+reg [31:0] rdata_hold;
+reg        started;
+reg        ack_level;
+reg [31:0] read_hold;
+
+// REQUEST HALF (reg_clk)
+wire req_start = !req_level && !ack_level_seen && !ack_sync && reg_req;
+wire ack_rise  = req_level && !ack_level_seen && ack_sync;
+
+always @(posedge reg_clk) begin
+    if (!reg_run) begin
+        req_level      <= 1'b0;
+        ack_level_seen <= 1'b0;
+    end else begin
+        if (req_start) begin
+            req_level <= 1'b1;
+        end else if (ack_level_seen && !reg_req) begin
+            req_level <= 1'b0;
+        end
+        if (ack_rise) begin
+            ack_level_seen <= 1'b1;
+        end else if (!req_level && !ack_sync) begin
+            ack_level_seen <= 1'b0;
+        end
+    end
+end
+
+// Address and data stay still from the request until the acknowledge falls.
+always @(posedge reg_clk) begin
+    if (req_start) begin
+        cap_write <= reg_write;
+        cap_addr  <= reg_addr;
+        cap_wdata <= reg_wdata;
+    end
+    if (ack_rise) begin
+        rdata_hold <= read_hold;
+    end
+end
+
+// The acknowledge drops in the cycle either reset reaches its synchronizer.
+assign reg_ack   = ack_level_seen && reg_run;
+assign reg_rdata = rdata_hold;
+
+// SYNCHRONIZERS
+sync_2ff u_req_sync (
+    .clk (clk),
+    .d   (req_level),
+    .q   (req_sync)
+);
+
+sync_2ff u_ack_sync (
+    .clk (reg_clk),
+    .d   (ack_level),
+    .q   (ack_sync)
+);
+
+// ACCESS HALF (clk)
+wire access_start = req_sync && !started;
+
+always @(posedge clk) begin
+    if (!core_run) begin
+        started   <= 1'b0;
+        acc_valid <= 1'b0;
+        ack_level <= 1'b0;
+    end else begin
+        started   <= req_sync && (started || access_start);
+        acc_valid <= access_start;
+        if (!req_sync) begin
+            ack_level <= 1'b0;
+        end else if (acc_valid) begin
+            ack_level <= 1'b1;
+        end
+    end
+end
+
+// The read word is loaded at the edge that raises the acknowledge level, two reg_clk
+// edges before the request half copies it.
+always @(posedge clk) begin
+    if (access_start) begin
+        acc_write <= cap_write;
+        acc_addr  <= cap_addr;
+        acc_wdata <= cap_wdata;
+    end
+    if (acc_valid) begin
+        read_hold <= acc_rdata;
+    end
+end
+
+endmodule

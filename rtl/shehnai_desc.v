@@ -1,0 +1,581 @@
+// Shehnai-DESC top: sixteen descriptor tiles fed and drained by the hub logic.
+module shehnai_desc (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         reg_clk,
+    input  wire         reg_rst_n,
+
+    input  wire         nbr_valid,
+    output wire         nbr_ready,
+    input  wire [63:0]  nbr_data,
+
+    input  wire         reg_req,
+    input  wire         reg_write,
+    input  wire [15:0]  reg_addr,
+    input  wire [31:0]  reg_wdata,
+    output wire         reg_ack,
+    output wire [31:0]  reg_rdata,
+
+    output wire         desc_valid,
+    input  wire         desc_ready,
+    output wire [127:0] desc_data,
+
+    input  wire         grad_valid,
+    output wire         grad_ready,
+    input  wire [127:0] grad_data,
+
+    output wire         force_valid,
+    input  wire         force_ready,
+    output wire [127:0] force_data,
+
+    input  wire         scan_en,
+    input  wire         test_mode,
+    input  wire [8:0]   scan_in,
+    output wire [8:0]   scan_out
+);
+
+localparam DESC_ADDR_BITS  = 4;
+localparam FORCE_ADDR_BITS = 3;
+
+wire          core_sync_n;
+wire          core_reg_sync_n;
+wire          reg_sync_n;
+wire          reg_core_sync_n;
+wire          port_open;
+
+wire          acc_valid;
+wire          acc_write;
+wire [15:0]   acc_addr;
+wire [31:0]   acc_wdata;
+wire [31:0]   acc_rdata;
+
+wire          enable;
+wire          busy;
+wire          batch_start;
+wire          batch_done;
+wire          slot_ready;
+wire          pop_now;
+wire          grad_done;
+wire          atom_drained;
+wire          desc_taken;
+wire          force_taken;
+
+wire [15:0]   issue_sched;
+wire          issue_stall;
+wire          issue_const;
+wire [4:0]    issue_row;
+wire [3:0]    issue_bias;
+wire          issue_read;
+wire [3:0]    issue_tile;
+wire [95:0]   row_data;
+wire [11:0]   bias_data;
+
+wire [95:0]   bc_weight;
+wire [11:0]   bc_bias;
+wire [15:0]   bc_sched;
+wire          bc_stall;
+wire [15:0]   res_sel;
+wire [15:0]   ld_valid;
+wire          ld_kind;
+wire [2:0]    ld_beat;
+wire [127:0]  ld_data;
+wire [15:0]   res_valid;
+wire [2047:0] res_data;
+wire [63:0]   tile_scan_out;
+
+reg           core_reset_n;
+reg           tile_rst_n;
+reg  [2:0]    open_pipe;
+
+// RESET SYNCHRONIZERS
+reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_sync_n)
+);
+
+reset_sync u_core_reg_reset (
+    .clk       (clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (core_reg_sync_n)
+);
+
+reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (reg_sync_n)
+);
+
+reset_sync u_reg_core_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reg_core_sync_n)
+);
+
+// RESET RELEASE
+always @(posedge clk) begin
+    core_reset_n <= core_sync_n;
+    tile_rst_n   <= core_reset_n;
+end
+
+always @(posedge clk) begin
+    if (!core_reset_n) begin
+        open_pipe <= 3'd0;
+    end else begin
+        open_pipe <= {open_pipe[1:0], 1'b1};
+    end
+end
+
+// Ports close straight from the synchronizer output and open two cycles after the tile
+// reset is released.
+assign port_open = core_sync_n && open_pipe[2];
+
+// REGISTER PORT
+reg_port u_reg_port (
+    .reg_clk         (reg_clk),
+    .reg_sync_n      (reg_sync_n),
+    .reg_core_sync_n (reg_core_sync_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (clk),
+    .core_reset_n    (core_reset_n),
+    .core_reg_sync_n (core_reg_sync_n),
+    .acc_valid       (acc_valid),
+    .acc_write       (acc_write),
+    .acc_addr        (acc_addr),
+    .acc_wdata       (acc_wdata),
+    .acc_rdata       (acc_rdata)
+);
+
+// STORE AND SEQUENCER
+weight_store u_weight_store (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .acc_valid   (acc_valid),
+    .acc_write   (acc_write),
+    .acc_addr    (acc_addr),
+    .acc_wdata   (acc_wdata),
+    .acc_rdata   (acc_rdata),
+    .busy        (busy),
+    .batch_done  (batch_done),
+    .enable      (enable),
+    .issue_const (issue_const),
+    .issue_row   (issue_row),
+    .issue_bias  (issue_bias),
+    .row_data    (row_data),
+    .bias_data   (bias_data)
+);
+
+sequencer #(
+    .DESC_ENTRIES  ((1 << DESC_ADDR_BITS) + 1),
+    .FORCE_ENTRIES ((1 << FORCE_ADDR_BITS) + 1)
+) u_sequencer (
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .enable       (enable),
+    .busy         (busy),
+    .batch_start  (batch_start),
+    .batch_done   (batch_done),
+    .slot_ready   (slot_ready),
+    .pop_now      (pop_now),
+    .grad_done    (grad_done),
+    .atom_drained (atom_drained),
+    .desc_taken   (desc_taken),
+    .force_taken  (force_taken),
+    .issue_sched  (issue_sched),
+    .issue_stall  (issue_stall),
+    .issue_const  (issue_const),
+    .issue_row    (issue_row),
+    .issue_bias   (issue_bias),
+    .issue_read   (issue_read),
+    .issue_tile   (issue_tile)
+);
+
+// BROADCAST
+bcast u_bcast (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .issue_sched (issue_sched),
+    .issue_stall (issue_stall),
+    .issue_read  (issue_read),
+    .issue_tile  (issue_tile),
+    .row_data    (row_data),
+    .bias_data   (bias_data),
+    .bc_weight   (bc_weight),
+    .bc_bias     (bc_bias),
+    .bc_sched    (bc_sched),
+    .bc_stall    (bc_stall),
+    .res_sel     (res_sel)
+);
+
+// LOADS
+load_dist u_load_dist (
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .port_open    (port_open),
+    .nbr_valid    (nbr_valid),
+    .nbr_ready    (nbr_ready),
+    .nbr_data     (nbr_data),
+    .grad_valid   (grad_valid),
+    .grad_ready   (grad_ready),
+    .grad_data    (grad_data),
+    .batch_start  (batch_start),
+    .atom_drained (atom_drained),
+    .pop_now      (pop_now),
+    .slot_ready   (slot_ready),
+    .grad_done    (grad_done),
+    .ld_valid     (ld_valid),
+    .ld_kind      (ld_kind),
+    .ld_beat      (ld_beat),
+    .ld_data      (ld_data)
+);
+
+// RESULTS
+result_merge #(
+    .DESC_ADDR_BITS  (DESC_ADDR_BITS),
+    .FORCE_ADDR_BITS (FORCE_ADDR_BITS)
+) u_result_merge (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .port_open   (port_open),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .force_valid (force_valid),
+    .force_ready (force_ready),
+    .force_data  (force_data),
+    .desc_taken  (desc_taken),
+    .force_taken (force_taken)
+);
+
+// TILES
+desc_tile u_tile0 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[3:0]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[0]),
+    .ld_valid  (ld_valid[0]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[0]),
+    .res_data  (res_data[127:0])
+);
+
+desc_tile u_tile1 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[7:4]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[1]),
+    .ld_valid  (ld_valid[1]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[1]),
+    .res_data  (res_data[255:128])
+);
+
+desc_tile u_tile2 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[11:8]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[2]),
+    .ld_valid  (ld_valid[2]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[2]),
+    .res_data  (res_data[383:256])
+);
+
+desc_tile u_tile3 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[15:12]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[3]),
+    .ld_valid  (ld_valid[3]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[3]),
+    .res_data  (res_data[511:384])
+);
+
+desc_tile u_tile4 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[19:16]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[4]),
+    .ld_valid  (ld_valid[4]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[4]),
+    .res_data  (res_data[639:512])
+);
+
+desc_tile u_tile5 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[23:20]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[5]),
+    .ld_valid  (ld_valid[5]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[5]),
+    .res_data  (res_data[767:640])
+);
+
+desc_tile u_tile6 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[27:24]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[6]),
+    .ld_valid  (ld_valid[6]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[6]),
+    .res_data  (res_data[895:768])
+);
+
+desc_tile u_tile7 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[31:28]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[7]),
+    .ld_valid  (ld_valid[7]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[7]),
+    .res_data  (res_data[1023:896])
+);
+
+desc_tile u_tile8 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[35:32]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[8]),
+    .ld_valid  (ld_valid[8]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[8]),
+    .res_data  (res_data[1151:1024])
+);
+
+desc_tile u_tile9 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[39:36]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[9]),
+    .ld_valid  (ld_valid[9]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[9]),
+    .res_data  (res_data[1279:1152])
+);
+
+desc_tile u_tile10 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[43:40]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[10]),
+    .ld_valid  (ld_valid[10]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[10]),
+    .res_data  (res_data[1407:1280])
+);
+
+desc_tile u_tile11 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[47:44]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[11]),
+    .ld_valid  (ld_valid[11]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[11]),
+    .res_data  (res_data[1535:1408])
+);
+
+desc_tile u_tile12 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[51:48]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[12]),
+    .ld_valid  (ld_valid[12]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[12]),
+    .res_data  (res_data[1663:1536])
+);
+
+desc_tile u_tile13 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[55:52]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[13]),
+    .ld_valid  (ld_valid[13]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[13]),
+    .res_data  (res_data[1791:1664])
+);
+
+desc_tile u_tile14 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[59:56]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[14]),
+    .ld_valid  (ld_valid[14]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[14]),
+    .res_data  (res_data[1919:1792])
+);
+
+desc_tile u_tile15 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (4'd0),
+    .scan_out  (tile_scan_out[63:60]),
+    .bc_weight (bc_weight),
+    .bc_bias   (bc_bias),
+    .bc_sched  (bc_sched),
+    .bc_stall  (bc_stall),
+    .res_sel   (res_sel[15]),
+    .ld_valid  (ld_valid[15]),
+    .ld_kind   (ld_kind),
+    .ld_beat   (ld_beat),
+    .ld_data   (ld_data),
+    .res_valid (res_valid[15]),
+    .res_data  (res_data[2047:1920])
+);
+
+// SCAN
+assign scan_out = 9'd0;
+
+endmodule
