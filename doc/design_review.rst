@@ -1,0 +1,201 @@
+==========================
+Shehnai-DESC design review
+==========================
+
+Before design work started, the plan was given with the requirements to
+reviewers who had no part in writing it. They worked concrete cases through
+it and recomputed its budgets, and reported only faults that they could
+show. Each fault below was fixed in the plan before the RTL, and each names
+the test or run that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - serious
+     - With 16x12 lanes, G·R, the gradient products and the derivative
+       products, which multiply two 16-bit activations, would need two
+       passes each and add about 24 cycles a slot, which misses the
+       throughput limit.
+     - The lanes are 16x16, with the broadcast weight or a tile-local value
+       as the second operand.
+     - The ``edges`` run at full-scale activations and gradients, and all
+       runs bit-exact against the model.
+   * - DR2
+     - serious
+     - The batch gap of 150 cycles left only 14 cycles for the fitting
+       engine's turnaround, a figure the plan never stated.
+     - ``T_fn = 64`` cycles is an interface figure, used in the batch formula
+       and modeled by the testbench.
+     - The ``workload`` run checks each batch against the formula, and the
+       ``slowfit`` run checks its slope at ``T_fn = 400``.
+   * - DR3
+     - serious
+     - Pass 1 waits on the single tanh unit. Layer 1, eight hidden values,
+       sixteen layer-2 sums and the product with R need at least 32 cycles a
+       slot, not 25.
+     - Consecutive slots overlap, with a second set of hidden and G
+       registers, and ``c1`` and ``c2`` come from a written cycle schedule.
+     - The cycle schedule in the specification (``c1 = 25``,
+       ``c2 = 53``), and the per-pass cycle counts of the ``workload`` run.
+   * - DR4
+     - serious
+     - The stall gated all tile state, so a neighbor entry or gradient beat
+       strobed in during a stall was lost.
+     - The stall freezes only the compute pipeline. The neighbor queue and
+       the accumulator load port take a strobe in any cycle.
+     - The ``backpressure`` run, in which entries and gradient beats keep
+       arriving, with gaps, while back-pressure stalls the engine.
+   * - DR5
+     - serious
+     - A lockstep drain step made all tiles produce the same beat, while
+       atoms leave in tile order. With a 16-entry queue the second step
+       never issued, and a deep enough queue would cost 16,384 flops.
+     - Each drain step selects one tile and one beat. A queue entry is
+       reserved for each step, and a tile's output register is not reused
+       before its result is taken.
+     - The ``backpressure`` run, with random and long stretches of
+       ``desc_ready`` and ``force_ready`` low, also during the drain.
+   * - DR6
+     - serious
+     - ``rst_n`` alone, one cycle after the ``clk`` half had raised the
+       acknowledge of a read, let ``reg_ack`` rise during the reset with a
+       cleared word, or left a stale acknowledge that answered the next
+       request.
+     - Either reset holds both halves of the handshake idle, and each
+       reset's minimum length is given in both clocks.
+     - The ``reset_core``, ``reset_reg`` and ``reset_both`` runs, with each
+       reset alone and both together at the minimum length, in every cycle
+       of a register access, and an access in the first cycle after.
+   * - DR7
+     - minor
+     - ``reg_rdata`` came from ``clk`` registers without being listed as a
+       crossing, so a status read at a batch end could mix old and new bits.
+     - A read hold register in ``clk``, loaded before the acknowledge rises
+       and held until the request falls, listed as a qualified crossing.
+     - The crossings check in sign-off, and back-to-back ``STATUS`` reads
+       across a batch end in the ``regport`` run.
+   * - DR8
+     - minor
+     - Dropping all writes while running would also drop the write that
+       clears enable.
+     - Only weight and constant writes are dropped while running.
+     - The ``regport`` run, which clears enable in pass 2 and writes a
+       weight and ``RC2`` while running.
+   * - DR9
+     - minor
+     - Rounding a saturated 0x7FFFFF to 16 bits gave 0x8000, a negative
+       value, in the RTL and in the model alike.
+     - Each narrowing rounds half to even and then saturates.
+     - The model checks and the ``edges`` run, at saturation of both signs
+       and at rounding ties.
+   * - DR10
+     - minor
+     - A ready flop with a synchronous reset stayed high at the edge where
+       ``rst_n`` took effect, so a port in reset took a beat.
+     - Ready outputs are cleared straight from the synchronizer output, and
+       no port is released before the last tile leaves reset.
+     - The ``reset_core`` and ``reset_both`` runs, which assert ``rst_n``
+       while ``nbr_valid`` and ``grad_valid`` are high.
+   * - DR11
+     - serious
+     - The right-hand column pair needs about 382 wires across column 4, but
+       the strip under the notch was a 6 µm margin with room for about 300.
+     - The strip under the notch is a full channel, so the notch edge lies
+       two slot pitches up, and the wire count of each channel is
+       stated for the chosen lane count.
+     - Global route of the top without overflow, and the channel wire counts
+       in its run record.
+   * - DR12
+     - serious
+     - T12 and T15 faced the 6 µm notch margin, which then had to carry
+       their 378 bus wires and the gradient bus in about 100 tracks.
+     - T12 and T15 are placed FN and face the channel between columns 1 and 2,
+       and the margin carries only the gradient bus.
+     - The floorplan check of orientations and pin sides, and the top's
+       global route.
+   * - DR13
+     - minor
+     - A channel register on the far arm alone let T13 and T14 see the
+       schedule one cycle after the tiles that share their strobes and
+       merge.
+     - All tiles see the same broadcast depth, and any channel register is
+       placed on all tile paths.
+     - All runs bit-exact for the sixteen tiles, since a tile at another
+       depth would pair weights with the wrong step, and flat timing of the
+       broadcast paths.
+   * - DR14
+     - minor
+     - A 75 µm tile on an 87 µm pitch falls off the row and track grid, so
+       copies would be moved by up to 0.19 µm.
+     - Tile sides lie on the row and site grid, and the pitch is a multiple
+       of 8.64 µm (1.728 µm across).
+     - The floorplan check of tile origins against rows and tracks.
+
+Second review
+=============
+
+The revised plan, including the reset and stall changes above, was reviewed
+again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR15
+     - serious
+     - The global stall also froze ``tile_out`` while the top still had to
+       read forces from it, so the block could hang, or a force could be
+       queued twice or missed.
+     - The stall freezes only the compute-side write into ``tile_out``. Its
+       read side keeps running and returns exactly one result for each
+       select.
+     - The ``backpressure`` run, with ``force_ready`` low and neighbor gaps
+       in mid-drain, checking each force beat once and in order.
+   * - DR16
+     - serious
+     - Resets asserted asynchronously drove synchronous-reset flops in logic
+       that kept running, so a register write could update only part of a
+       word, or ``reg_ack`` could go metastable in front of a running master.
+     - Each reset is synchronized on assertion as well as release, through
+       two plain flops in each clock it reaches. The synchronizer delay is
+       added to the minimum reset lengths.
+     - The three reset runs at the minimum length in every cycle of a
+       register access, the crossings check, and the four-state run after
+       reset.
+   * - DR17
+     - serious
+     - After ``rst_n`` alone, gradient beats still held by the fitting
+       engine loaded into the new batch and shifted all later atoms.
+     - The specification and the integration notes require the fitting
+       engine to be reset, and the neighbor feed to restart at slot 0,
+       tile 0, with ``rst_n``.
+     - The ``reset_core`` and ``reset_both`` runs, which restart the
+       testbench's feed and fitting engine with ``rst_n`` and check the next
+       batch bit-exact.
+   * - DR18
+     - serious
+     - The batch gap assumed a fitting engine that takes an atom every 8
+       cycles, while the plan stated only its 64-cycle latency. At a rate
+       matched to the block's average, the batch would take about 633
+       cycles per atom.
+     - The specification states the engine's acceptance rate (back-to-back
+       descriptor beats) as well as ``T_fn``, and what a slower engine
+       costs.
+     - The formula in the ``workload`` run, and the ``slowfit`` run with an
+       engine that takes one atom every 24 cycles (15 x 16 cycles more a
+       batch).
