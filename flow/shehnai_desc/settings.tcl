@@ -1,0 +1,56 @@
+# FLOORPLAN
+set slot_grid 8.64                   ;# rows and M2, M4, M6 pitches in common
+set column_grid 1.728                ;# sites and M1, M3, M5, M7 pitches in common
+set channel_min 6.0
+set channel_max 12.0
+set core_margin 0.0
+set macro_halo 0.54
+set edge_row_keepout 0.54
+set tap_distance 25
+set columns 6
+set rows 4
+set notch {3 2}                      ;# first blocked column and row
+
+# TILE SLOTS
+# tile {column row orientation}; column 1 and 5 copies are mirrored to face their channel
+set tile_slots {
+  0 {0 0 N}  1 {1 0 FN}  2 {2 0 N}  3 {3 0 FN}  4 {4 0 N}  5 {5 0 FN}
+  6 {0 1 N}  7 {1 1 FN}                         8 {4 1 N}  9 {5 1 FN}
+  10 {0 2 N} 11 {1 2 FN} 12 {2 2 FN}
+  13 {0 3 N} 14 {1 3 FN} 15 {2 3 FN}
+}
+set hub_slots {{2 1} {3 1}}
+
+# PINS
+set west_pins {nbr_valid nbr_ready nbr_data reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en test_mode scan_in scan_out}
+set south_pins {force_valid force_ready force_data}
+set notch_lower_pins {clk rst_n desc_valid desc_ready desc_data}
+set notch_left_pins {grad_valid grad_ready grad_data}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M3 M5}
+set pin_length 0.3
+
+# POWER GRID
+set rail_width 0.018
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 8.64
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 17.28
+set supply_pin_layer M9
+
+# SCAN
+set scan_chains {clk 8 reg_clk 1}    ;# clock port, chains
+set scan_row_height 8.64
+set asynchronous_inputs {rst_n reg_rst_n}
+
+# PLACEMENT
+set timing_driven_placement 0
+set max_wire_length 150
+set place_density 0.60
+set clock_period 888
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7

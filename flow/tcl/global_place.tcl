@@ -1,0 +1,66 @@
+source flow/tcl/read_kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/2_2_power_grid.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# CONSTRAINTS
+# A constraint that names nothing stops the flow here, since it would silently leave paths unchecked.
+sta::redirect_string_begin
+read_sdc flow/sdc/${level}_func.sdc
+set sdc_messages [sta::redirect_string_end]
+puts $sdc_messages
+if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*not found} $sdc_messages unmatched]} {
+  error "constraints: $unmatched"
+}
+
+# PLACEMENT FOR STITCHING
+# A first placement without timing gives the locations that the chains are ordered by.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source flow/tcl/scan_stitch.tcl
+
+# PORT BUFFERS
+buffer_ports
+
+# TIMING-DRIVEN GLOBAL PLACEMENT
+# The placer's own design repair is kept, so it also buffers scan_en, resets and the broadcast nets.
+# At the top that repair stops on the long port nets (RSZ-2008), so there the first placement stands and repair follows it.
+# The wire length limit splits the broadcast nets, which cross the die to sixteen tiles and otherwise get no repeaters.
+if {$timing_driven_placement} {
+  global_placement -timing_driven -keep_resize_below_overflow 1.0 -density $place_density -pad_left 1 -pad_right 1
+} else {
+  repair_design -max_wire_length $max_wire_length
+}
+global_connect
+
+# CHECKS
+# Unconstrained endpoints, unconnected supplies and illegal macros stop the flow before detailed placement.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set setup_messages [sta::redirect_string_end]
+puts $setup_messages
+if {[regexp {There (is|are) \d+ unconstrained endpoints?} $setup_messages unconstrained]} {
+  error "constraints: $unconstrained"
+}
+
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$iterm getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "supplies: [llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+}
+
+source flow/tcl/check_macros.tcl
+
+write_db $build/3_1_global_place.odb

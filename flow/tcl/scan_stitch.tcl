@@ -1,0 +1,227 @@
+set block [ord::get_db_block]
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Walk back from a pin through buffers, inverters and clock gates to a port or a flop output.
+proc source_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [single_input $inst]
+    }
+    if {$next eq ""} {
+      return [list logic $inst]
+    }
+    set iterm $next
+  }
+}
+
+# DOMAINS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+foreach inst $flops {
+  lassign [source_of [$inst findITerm CLK]] kind root
+  if {$kind ne "port"} {
+    error "scan stitch: no clock port reaches [$inst getName]"
+  }
+  set domain($inst) $root
+}
+
+# SYNCHRONIZERS
+# A synchronizer's stages stay together in their own order, so no chain ends on a first stage.
+# A first stage takes its D straight from a flop of another domain or from an asynchronous input.
+set next_stage [dict create]
+set later_stage [dict create]
+foreach inst $flops {
+  lassign [source_of [$inst findITerm D]] kind source
+  if {$kind eq "flop" && $domain($source) eq $domain($inst)} {
+    dict lappend next_stage $source $inst
+  }
+}
+set units {}
+foreach inst $flops {
+  lassign [source_of [$inst findITerm D]] kind source
+  set crossing [expr {($kind eq "flop" && $domain($source) ne $domain($inst)) || ($kind eq "port" && $source in $asynchronous_inputs)}]
+  if {!$crossing || [dict exists $later_stage $inst]} {
+    continue
+  }
+  set stages [list $inst]
+  while {[dict exists $next_stage [lindex $stages end]] && [llength [dict get $next_stage [lindex $stages end]]] == 1} {
+    set stage [dict get $next_stage [lindex $stages end]]
+    if {[dict exists $later_stage $stage]} {
+      break
+    }
+    lappend stages $stage
+    dict set later_stage $stage 1
+  }
+  dict set later_stage $inst 1
+  lappend units [list $domain($inst) $stages]
+}
+foreach inst $flops {
+  if {![dict exists $later_stage $inst]} {
+    lappend units [list $domain($inst) [list $inst]]
+  }
+}
+
+# HARDENED BLOCKS
+# Each chain of a placed tile is one unit, entered at its scan_in pin and left at its scan_out pin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [source_of [$inst findITerm clk]] kind root
+  set index 0
+  while {[$inst findITerm "scan_in\[$index\]"] ne "NULL"} {
+    lappend units [list $root [list [list $inst $index]]]
+    incr index
+  }
+}
+
+# ORDER AND CONNECT
+proc unit_location {unit} {
+  set first [lindex $unit 1 0]
+  if {[llength $first] == 2} {
+    set inst [lindex $first 0]
+  } else {
+    set inst $first
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc scan_pins {element} {
+  if {[llength $element] == 2} {
+    lassign $element inst index
+    return [list [$inst findITerm "scan_in\[$index\]"] [$inst findITerm "scan_out\[$index\]"]]
+  }
+  return [list [$element findITerm SI] [$element findITerm QN]]
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  return $bterm
+}
+
+set chain 0
+set stitched 0
+foreach {clock count} $scan_chains {
+  set members {}
+  foreach unit $units {
+    if {[lindex $unit 0] eq $clock} {
+      lappend members [concat [unit_location $unit] [list $unit]]
+    }
+  }
+  if {![llength $members]} {
+    error "scan stitch: no scan flops on $clock"
+  }
+  set members [lsort -real -index 1 $members]
+  set per_chain [expr {int(ceil([llength $members] / double($count)))}]
+  for {set c 0} {$c < $count} {incr c} {
+    # Serpentine order inside the chain's band of rows
+    set band [lrange $members [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
+    set rows [dict create]
+    foreach member $band {
+      dict lappend rows [expr {int([lindex $member 1] / $scan_row_height)}] $member
+    }
+    set ordered {}
+    set flip 0
+    foreach row [lsort -integer [dict keys $rows]] {
+      set row_members [lsort -real -index 0 [dict get $rows $row]]
+      if {$flip} {
+        set row_members [lreverse $row_members]
+      }
+      lappend ordered {*}$row_members
+      set flip [expr {!$flip}]
+    }
+
+    set scan_in [port_net "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $previous
+    }
+    foreach member $ordered {
+      foreach element [lindex $member 2 1] {
+        lassign [scan_pins $element] into out
+        $into disconnect
+        $into connect $previous
+        set previous [output_net $out]
+        incr stitched
+      }
+    }
+
+    set scan_out [port_net "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tied ne "NULL" && [llength [$tied getITerms]] <= 1 && ![llength [$tied getBTerms]]} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    puts "scan stitch: chain $chain on $clock, [llength $ordered] units"
+    incr chain
+  }
+}
+# Tie cells that only held scan pins low drive nothing now.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+puts "scan stitch: $stitched scan elements in $chain chains"

@@ -1,0 +1,144 @@
+source flow/tcl/read_kit.tcl
+source flow/shehnai_desc/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_verilog $build/synth.v
+link_design shehnai_desc
+read_sdc flow/sdc/shehnai_desc_func.sdc
+
+# SLOT PITCH
+# The pitch is the smallest multiple of the slot grid that leaves a channel, so every copy lands on rows and tracks.
+set tile_master [[ord::get_db] findMaster desc_tile]
+set side [expr {[$tile_master getWidth] / 1000.0}]
+set pitch [expr {ceil(($side + $channel_min) / $slot_grid) * $slot_grid}]
+set channel [expr {$pitch - $side}]
+if {$channel > $channel_max} {
+  error "floorplan: a $side um tile leaves a $channel um channel at a $pitch um pitch"
+}
+set tile_offset [expr {round($channel / 2 / $column_grid) * $column_grid}]
+puts [format "top: tile %.2f um, slot pitch %.2f um, channel %.2f um, tile offset %.3f um" $side $pitch $channel $tile_offset]
+
+# DIE
+# The notch takes the upper-right slots, so the die is an L.
+lassign $notch notch_column notch_row
+set width [expr {$columns * $pitch}]
+set height [expr {$rows * $pitch}]
+set notch_x [expr {$notch_column * $pitch}]
+set notch_y [expr {$notch_row * $pitch}]
+set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+set m $core_margin
+set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \
+  [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$height - $m}] $m [expr {$height - $m}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# TILES
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "desc_tile"} {
+    continue
+  }
+  regexp {(\d+)} [$inst getName] -> tile
+  lassign [dict get $tile_slots [scan $tile %d]] column row orientation
+  set x [expr {$column * $pitch + $tile_offset}]
+  set y [expr {$row * $pitch}]
+  place_macro -macro_name [$inst getName] -location "$x $y" -orientation [dict get {N R0 FN MY} $orientation] -exact
+  $inst setPlacementStatus FIRM
+}
+
+# EDGE ROWS
+# Rails on rows that touch a horizontal die edge lose their vias, so those rows are removed.
+set keepout [expr {round($edge_row_keepout * 1000)}]
+set edges [list [list 0 0 $width] [list $notch_y $notch_x $width] [list $height 0 $notch_x]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach edge $edges {
+    lassign $edge y x0 x1
+    set y [expr {round($y * 1000)}]
+    set overlaps_x [expr {[$box xMax] > round($x0 * 1000) && [$box xMin] < round($x1 * 1000)}]
+    if {$overlaps_x && [$box yMin] < $y + $keepout && [$box yMax] > $y - $keepout} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# TIE CELLS
+repair_tie_fanout -separation 0 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+proc port_names {groups} {
+  set names {}
+  foreach group $groups {
+    set bits {}
+    foreach port [get_ports -quiet $group*] {
+      if {[regexp "^$group\\\[\\d+\\\]\$|^$group\$" [get_name $port]]} {
+        lappend bits [get_name $port]
+      }
+    }
+    lappend names {*}[lsort -dictionary $bits]
+  }
+  return $names
+}
+
+# Spread pins evenly along one straight piece of the die edge, alternating two layers.
+# inward is the unit step {dx dy} from the edge into the die.
+proc place_edge_pins {names layers x0 y0 x1 y1 inward length} {
+  set count [llength $names]
+  set index 0
+  foreach name $names {
+    set fraction [expr {($index + 0.5) / $count}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 1000.0}]
+    lassign $inward dx dy
+    set x [expr {$x0 + ($x1 - $x0) * $fraction + $dx * $length / 2}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction + $dy * $length / 2}]
+    if {$dx != 0} {
+      set size [list $length $width]
+    } else {
+      set size [list $width $length]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr index
+  }
+}
+
+# Neighbor feed, register port and test pins enter the west edge in the channels between tile rows.
+set feed [port_names {nbr_valid nbr_ready nbr_data}]
+set register [port_names {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]
+set test [port_names {scan_en test_mode scan_in scan_out}]
+place_edge_pins $feed $horizontal_pin_layers 0 [expr {$side + $m}] 0 [expr {$pitch - $m}] {1 0} $pin_length
+place_edge_pins $register $horizontal_pin_layers 0 [expr {$pitch + $side + $m}] 0 [expr {2 * $pitch - $m}] {1 0} $pin_length
+place_edge_pins $test $horizontal_pin_layers 0 [expr {2 * $pitch + $side + $m}] 0 [expr {3 * $pitch - $m}] {1 0} $pin_length
+
+# Pair forces leave the south edge at the mouth of the channel beside the hub.
+set force_x0 [expr {2 * $pitch + $tile_offset + $side + $m}]
+set force_x1 [expr {3 * $pitch + $tile_offset - $m}]
+place_edge_pins [port_names $south_pins] $vertical_pin_layers $force_x0 0 $force_x1 0 {0 1} $pin_length
+
+# Clock, reset and descriptor pins sit on the notch's lower edge above the hub, clock at the elbow.
+place_edge_pins [port_names $notch_lower_pins] $vertical_pin_layers [expr {$notch_x + $m}] $notch_y [expr {$notch_x + $pitch - $m}] $notch_y {0 -1} $pin_length
+
+# Gradient pins sit on the notch's left edge just above the elbow.
+place_edge_pins [port_names $notch_left_pins] $horizontal_pin_layers $notch_x [expr {$notch_y + $m}] $notch_x [expr {$notch_y + $pitch - $m}] {-1 0} $pin_length
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports have no edge, first [lindex $unplaced 0]"
+}
+
+# SCAN FLOPS
+source flow/tcl/scan_swap.tcl
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,38 @@
+# Deliberately breaks the utilization, pin layer, chain and routing layer targets
+# FLOORPLAN
+set utilization 0.70
+set tile_grid 0.27                   ;# one row, five sites
+set core_margin 1.08                  ;# four rows, twenty sites
+set slot_grid 8.64                   ;# rows and M2, M4, M6 pitches in common
+set channel_min 6.0
+set channel_max 12.0
+set pin_edge east
+set pin_layers {M4 M5}
+set pin_corner 1.0
+set pin_length 0.3
+set pin_groups {bc_weight bc_bias bc_sched bc_stall res_sel ld_valid ld_kind ld_beat ld_data res_valid res_data clk rst_n scan_en test_mode scan_in scan_out}
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_offset 0.300
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m6_strap_offset 0.513
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set supply_pin_layer M6
+
+# SCAN
+set scan_chains {clk 2}              ;# clock port, chains
+set scan_row_height 2.16
+set asynchronous_inputs {}
+
+# PLACEMENT
+set place_density 0.70
+set clock_period 888
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
