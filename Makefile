@@ -12,6 +12,8 @@ BUILD ?= build
 TILE := $(BUILD)/desc_tile
 TOP := $(BUILD)/shehnai_desc
 RTL := $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh))
+# The tile is rebuilt only when its own sources change, not the top's.
+TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/desc_tile.json'))['files']))") $(RTL_DIR)/sched_params.vh
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 OPENROAD_GUI := openroad -no_init -no_settings -gui
@@ -24,7 +26,7 @@ TOP_SCRIPTS := flow/tcl/read_kit.tcl flow/shehnai_desc/settings.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk TILE_RTL="$(abspath $(TILE_RTL))" \
 	WORK_HOME=$(abspath $(BUILD)/$(1))/orfs \
 	PROJECT_DIR=$(PROJECT_DIR) RTL_DIR=$(abspath $(RTL_DIR)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
@@ -56,7 +58,7 @@ endef
 
 # OpenSTA rejects signed ports of submodules in a hierarchical netlist, and between cells signedness means nothing.
 synth-tile:
-	$(call stage,$(TILE)/synth.v,$(RTL) flow/desc_tile/config.mk flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/synth.v,$(TILE_RTL) flow/desc_tile/config.mk flow/sdc/desc_tile_func.sdc,\
 	  $(call ORFS_SYNTH,desc_tile) && \
 	  sed -E 's/^(\s*(input|output|inout|wire)) signed /\1 /' $(TILE)/orfs/results/asap7/desc_tile/base/1_2_yosys.v > $(TILE)/synth.v,1_synth)
 

@@ -21,16 +21,22 @@ always @(posedge clk) begin
     shift_q <= shift;
 end
 
-// MULTIPLY
-reg signed [31:0] product;
+// PARTIAL PRODUCTS
+// The multiply is split into two 16x8 products that are summed in the rounding stage, so that
+// the partial-product array and the final carry chain do not share one cycle.
+reg signed [24:0] low_product;
+reg signed [23:0] high_product;
 reg         [1:0] shift_p;
 
 always @(posedge clk) begin
-    product <= a_q * b_q;
+    low_product <= a_q * $signed({1'b0, b_q[7:0]});
+    high_product <= a_q * $signed(b_q[15:8]);
     shift_p <= shift_q;
 end
 
 // ROUND
+wire signed [31:0] product = (high_product <<< 8) + low_product;
+
 // The product is moved up so that every shift rounds at bit 12.
 reg signed [35:0] aligned;
 
