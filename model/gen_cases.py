@@ -70,12 +70,53 @@ def realistic_atom(rng):
     return slots
 
 
-def realistic_case(seed, batches):
+def mantissa_saturates(r2):
+    return model.rhe(model.rsqrt(r2)["x"], 16) > 0xFFFF
+
+
+def saturating_neighbor(rng):
+    # The 512 codes of r2 just below 2^26 (r just under 4 Å) normalize to within 2^15 of 2^32,
+    # so the rounded mantissa saturates in a neighbor that a real structure can hold.
+    top = (1 << 26) - 1
+    while True:
+        d = direction(rng)
+        dx, dy = displacement(4.0 * d[0]), displacement(4.0 * d[1])
+        rest = top - dx * dx - dy * dy
+        if rest < 0:
+            continue
+        dz = math.isqrt(rest)
+        if mantissa_saturates(dx * dx + dy * dy + dz * dz):
+            return model.pack_nbr(dx, dy, dz if d[2] >= 0 else -dz, rng.randrange(1 << 15), 0)
+
+
+def tie_parities(weights, consts, atoms):
+    half = 1 << (model.DESC_SHIFT - 1)
+    parities = set()
+    for atom in atoms:
+        acc = model.atom_pass1(weights, consts, [model.unpack_nbr(word) for word in atom])
+        parities |= {a >> model.DESC_SHIFT & 1 for a in acc if a & (2 * half - 1) == half}
+    return parities
+
+
+def with_saturating_neighbors(rng, weights, consts, atoms):
+    # The new neighbor moves every accumulator, so draw again until ties of both parities remain.
+    while True:
+        trial = [list(atom) for atom in atoms]
+        for atom in trial:
+            first_pad = next(slot for slot, word in enumerate(atom) if model.unpack_nbr(word)[4])
+            atom[first_pad] = saturating_neighbor(rng)
+        if tie_parities(weights, consts, trial) == {0, 1}:
+            return trial
+
+
+def realistic_case(seed, batches, saturating=False):
     rng = random.Random(seed)
     case = dict(weights=random_weights(rng, 1.5), consts=consts_for(2.0, 6.0), batches=[])
     for _ in range(batches):
         atoms = [realistic_atom(rng) for _ in range(model.TILES)]
         grads = [random_grads(rng, 0.5) for _ in range(model.TILES)]
+        if saturating:
+            atoms = with_saturating_neighbors(rng, case["weights"], case["consts"], atoms)
         case["batches"].append((interleave(atoms), grads))
     return case
 
@@ -302,12 +343,18 @@ def build(name, case):
     write_hex(os.path.join(folder, "force.hex"), force, 32)
 
     stats = dict(model.counters)
-    stats["live"] = stats["at_cutoff"] = 0
-    for word in nbr:
+    stats["live"] = stats["at_cutoff"] = stats["mantissa_sat"] = 0
+    mantissa_atoms = set()
+    for line, word in enumerate(nbr):
         dx, dy, dz, _, pad = model.unpack_nbr(word)
         r2 = dx * dx + dy * dy + dz * dz
-        stats["live"] += pad == 0 and r2 < consts[0]
+        live = pad == 0 and r2 < consts[0]
+        stats["live"] += live
         stats["at_cutoff"] += pad == 0 and r2 == consts[0]
+        if live and mantissa_saturates(r2):
+            stats["mantissa_sat"] += 1
+            mantissa_atoms.add((line // 1024, line % model.TILES))
+    stats["mantissa_atoms"] = len(mantissa_atoms)
     stats["atoms"] = len(case["batches"]) * model.TILES
     lanes = [model.to_signed(b >> (16 * j), 16) for b in grad for j in range(model.LANES)]
     stats["full_grad"] = sum(1 for v in lanes if v in (FULL, MOST_NEGATIVE))
@@ -330,13 +377,20 @@ def summary(name, stats):
           % ("", count("c_max"), count("c_min"), count("f_max"), count("f_min"), stats["full_grad"]))
     print("%-8s tanh saturations %d, tanh knots %d, 1/r saturations %d, r2 == RC2 %d"
           % ("", count("tanh_sat"), count("tanh_knot"), count("inv_r_sat"), stats["at_cutoff"]))
+    print("%-8s mantissa saturations %d (in %d atoms)"
+          % ("", stats["mantissa_sat"], stats["mantissa_atoms"]))
 
 
 PURPOSE = {
     "edges": ("acc_sat_pos", "acc_sat_neg", "desc_from_acc_max", "desc_from_acc_min", "desc_max",
               "desc_min", "desc_tie_up", "desc_tie_down", "c_max", "c_min", "tanh_sat", "tanh_knot",
-              "inv_r_sat", "full_grad", "at_cutoff"),
+              "inv_r_sat", "full_grad", "at_cutoff", "mantissa_sat"),
     "narrow": ("f_max", "f_min", "c_max", "c_min", "full_grad"),
+}
+
+# Each tile has its own pair unit, so these must occur in every atom of the case.
+EVERY_ATOM = {
+    "single": ("mantissa_atoms",),
 }
 
 SATURATIONS = ("acc_sat_pos", "acc_sat_neg", "desc_max", "desc_min", "sat_c", "sat_f")
@@ -355,9 +409,14 @@ def purpose_missed(name, stats):
     return missed
 
 
+def every_atom_missed(name, stats):
+    return ["%s %d of %d" % (key, stats[key], stats["atoms"])
+            for key in EVERY_ATOM.get(name, ()) if stats[key] < stats["atoms"]]
+
+
 def main():
     cases = [
-        ("single", realistic_case(11, 1)),
+        ("single", realistic_case(11, 1, saturating=True)),
         ("workload", realistic_case(1, 4)),
         ("edges", edge_case(2)),
         ("narrow", narrow_case(4)),
@@ -367,7 +426,7 @@ def main():
     for name, case in cases:
         stats = build(name, case)
         summary(name, stats)
-        missed = purpose_missed(name, stats)
+        missed = purpose_missed(name, stats) + every_atom_missed(name, stats)
         if missed:
             print("%-8s MISSED: %s" % ("", ", ".join(missed)))
             failures += 1
