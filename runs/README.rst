@@ -1,0 +1,90 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (SS 0.63 V 100 C, 888 ps, 5% derates, 27 ps setup
+uncertainty) with scan flops and clock gates in, from the placed database
+with placement parasitics, unless a record says otherwise. Routing, DRC and
+hold figures are blank because no run has reached those stages yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - tile-1
+     - desc_tile
+     - detailed placement
+     - -126.2
+     - -5,743
+     - 
+     - 
+     - 
+     - 65,283
+     - 8,686
+     - `tile-1-first-placement.rst`
+   * - tile-2
+     - desc_tile
+     - detailed placement
+     - -213.2
+     - -314,232
+     - 
+     - 
+     - 
+     - 80,034
+     - 10,190
+     - `tile-2-wrapped-operators.rst`
+   * - tile-3
+     - desc_tile
+     - detailed placement
+     - +26.5
+     - 0
+     - 
+     - 
+     - 
+     - 83,575
+     - 10,338
+     - `tile-3-delay-mapping.rst`
+   * - tile-4
+     - desc_tile
+     - detailed placement
+     - +48.2
+     - 0
+     - 
+     - 
+     - 
+     - 83,161
+     - 10,306
+     - `tile-3-delay-mapping.rst`
+   * - top-1
+     - shehnai_desc
+     - detailed placement
+     - -1,497
+     - -848,000
+     - 
+     - 
+     - 
+     - 50,843 + 16 tiles
+     - 227,976 (die)
+     - `top-1-first-placement.rst`
+   * - tile-5
+     - desc_tile
+     - detailed placement
+     - +19.3
+     - 0
+     - +11.8 (ideal clocks)
+     - 
+     - 
+     - 83,492
+     - 10,335
+     - `tile-5-main-flow.rst`
