@@ -88,3 +88,14 @@ hold figures are blank because no run has reached those stages yet.
      - 83,492
      - 10,335
      - `tile-5-main-flow.rst`
+   * - top-2
+     - shehnai_desc
+     - detailed placement
+     - -2,177.6
+     - -9,939,495
+     - 
+     - 
+     - 
+     - 51,116 + 16 tiles
+     - 279,502 (die)
+     - `top-2-larger-tile.rst`
