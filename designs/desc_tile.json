@@ -41,6 +41,7 @@
       "rtl/skid_buffer.v",
       "rtl/load_dist.v",
       "rtl/out_queue.v",
+      "rtl/channel_stage.v",
       "rtl/result_merge.v",
       "rtl/shehnai_desc.v",
       "tb/shehnai_desc_tb.sv"

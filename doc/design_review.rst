@@ -199,3 +199,43 @@ again in the same way.
      - The formula in the ``workload`` run, and the ``slowfit`` run with an
        engine that takes one atom every 24 cycles (15 x 16 cycles more a
        batch).
+
+Architecture change after the first placement
+=============================================
+
+The channel stages changed the broadcast depth and the result latency, so
+the change was worked through the same way as the plan: concrete cases
+against the new depths and the sequencer's credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR19
+     - serious
+     - With the tile at 2.3 times its planned area, the far tiles sit about
+       500 µm from the hub, and the first top placement missed by 1.5 ns on
+       the result merge and on the broadcast, load and select paths to
+       T4, T5, T8, T9, T13 and T14.
+     - One channel stage register on every tile's ``bc_*``, ``res_sel`` and
+       ``ld_*`` path (depth 4 for all tiles), and a group register per stage
+       in front of the hub merge. The sequencer's gradient hold moves from
+       pass-2 word 46 to 48 for the two extra result cycles.
+     - The top placement run records, and every testbench run bit-exact for
+       all sixteen tiles (a tile at another depth would pair weights with
+       the wrong step).
+   * - DR20
+     - minor
+     - With the result path two cycles longer, the last gradient beat could
+       arrive after the held pass-2 word, and a tile would read a gradient
+       row before it was loaded.
+     - The hold word follows the result latency (``GRAD_WORD`` in the
+       sequencer), and the tile reads its first gradient row only at word
+       52.
+     - The ``workload`` and ``slowfit`` runs, bit-exact at the batch length
+       of the formula, and ``backpressure``.

@@ -77,10 +77,41 @@ All tiles run the same step in the same cycle. The sequencer in the top
 issues one schedule word per cycle, and the broadcast unit sends it to all
 tiles together with one weight row, one bias and the stall bit. The word that
 leaves the weight store's output register is counted as cycle 0. It reaches
-the hub register in cycle 1, the tile input register in cycle 2 and the lane
-operand register in cycle 3. All tiles see the same depth. If placement
-needs a channel register, it is added on all tile paths, which makes the
-depth 4 throughout.
+the hub register in cycle 1, a channel stage in cycle 2, the tile input
+register in cycle 3 and the lane operand register in cycle 4. All tiles see
+the same depth of 4.
+
+The channel stages were added after the first placement of the top, where
+the far tiles sat about 500 µm from the hub (see Known risks). There are five
+of them, each placed at a corner of the hub and serving the tiles around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tiles
+   * - southwest
+     - T0, T1, T6, T7
+   * - northwest
+     - T10, T11, T13, T14
+   * - north
+     - T12, T15
+   * - south
+     - T2, T3
+   * - east
+     - T4, T5, T8, T9
+
+Every ``bc_*``, ``res_sel`` and ``ld_*`` path goes through exactly one stage
+register. On the way back each stage ORs the results of its tiles into a
+group register, and the hub ORs the five groups into the merge register. A
+plain OR is enough because a tile holds ``res_data`` at zero while
+``res_valid`` is low. A result therefore reaches the output queue two cycles
+later than with a single hub merge. The sequencer still reserves one queue
+entry when it issues a result step (DR5), since nothing between the issue
+and the queue can stall. It holds the first pass-2 words for the last
+gradient beat at pass-2 word 48 instead of 46, which the two extra cycles of
+the descriptor path call for. The tile reads its first gradient row at word
+52, so the batch length is unchanged.
 
 The stall freezes the compute pipeline of all tiles, including the pair
 unit and the compute-side write into the output register ``tile_out``. It
@@ -1371,9 +1402,9 @@ Known risks
   then about 500 µm from the hub, and the estimate above leaves the top
   only about 30 ps of its 444 ps at the tile ports. At the first placement
   of the top, the broadcast and the result merge to the far tiles took
-  about 2.3 ns, far from one cycle. The broadcast depth allows a channel
-  register on every tile path, and the result merge needs a matching stage.
-  Either change moves the result latency and is an architecture change.
+  about 2.3 ns, far from one cycle. The channel stages described under
+  Lockstep schedule and stall split these paths; their own timing at the top
+  is recorded in the run records.
 * ``scan_en`` reaches about 7,400 scan flops in each tile and 6,500 in the
   top, and needs a buffered tree of its own. It is held at 0 in functional
   timing.

@@ -55,8 +55,11 @@ always @(posedge clk) begin
 end
 
 // ENTRIES
+// Every push writes the store, and only the write pointer waits for the bypass decision, so
+// the port's ready reaches the pointers and the head but not the enables of the whole store.
+// A bypassed entry stays behind the write pointer and the next push overwrites it.
 always @(posedge clk) begin
-    if (store_write) begin
+    if (push) begin
         store[write_ptr] <= push_data;
     end
     if (store_read) begin

@@ -1,5 +1,6 @@
 // Merge of the tile results into the descriptor and force queues.
 module result_merge #(
+    parameter GROUPS          = 5,
     parameter DESC_ADDR_BITS  = 4,
     parameter FORCE_ADDR_BITS = 3
 ) (
@@ -7,8 +8,8 @@ module result_merge #(
     input  wire          rst_n,
     input  wire          port_open,
 
-    input  wire [15:0]   res_valid,
-    input  wire [2047:0] res_data,
+    input  wire [GROUPS-1:0]     group_valid,
+    input  wire [128*GROUPS-1:0] group_data,
 
     output wire          desc_valid,
     input  wire          desc_ready,
@@ -28,17 +29,18 @@ reg [127:0] merge_data;
 reg         forces;        // results are pair forces, else descriptor beats
 reg [9:0]   beat;          // descriptor beat, or force slot and tile
 
-integer tile;
+integer group;
 
-// AND-OR MERGE
+// MERGE OF THE CHANNEL GROUPS
+// Every group register is zero while its valid bit is low, so a plain OR merges them.
 always @(*) begin
     merged = 128'd0;
-    for (tile = 0; tile < 16; tile = tile + 1) begin
-        merged = merged | (res_data[128*tile +: 128] & {128{res_valid[tile]}});
+    for (group = 0; group < GROUPS; group = group + 1) begin
+        merged = merged | group_data[128*group +: 128];
     end
 end
 
-wire any_valid = |res_valid;
+wire any_valid = |group_valid;
 
 // RESULT ORDER
 always @(posedge clk) begin

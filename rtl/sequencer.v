@@ -64,9 +64,14 @@ localparam [6:0] LAST_SLOT  = SLOTS - 1;
 localparam [6:0] LAND_LIMIT = SLOTS + LAND / SCHED_C2;
 
 // No pass-2 op reads the gradient before the slot's environment row exists, so the
-// first pass-2 words run while the fitting engine still returns gradients.
-localparam [6:0] GRAD_STAGE = SCHED_ENV_LATENCY / SCHED_C2;
-localparam [5:0] GRAD_PHASE = SCHED_ENV_LATENCY % SCHED_C2;
+// first pass-2 words run while the fitting engine still returns gradients. The channel
+// and group registers return every descriptor beat, and so every gradient, two cycles
+// later, and the hold moves two words on to match. The tile reads its first gradient row
+// only at SCHED_GRAD_LEAD, well after the held word.
+localparam       RESULT_STAGES = 2;
+localparam       GRAD_WORD     = SCHED_ENV_LATENCY + RESULT_STAGES;
+localparam [6:0] GRAD_STAGE    = GRAD_WORD / SCHED_C2;
+localparam [5:0] GRAD_PHASE    = GRAD_WORD % SCHED_C2;
 
 reg [2:0] state;
 reg [6:0] period;

@@ -36,6 +36,7 @@ module shehnai_desc (
 
 localparam DESC_ADDR_BITS  = 4;
 localparam FORCE_ADDR_BITS = 3;
+localparam GROUPS          = 5;
 
 wire          core_sync_n;
 wire          core_reg_sync_n;
@@ -70,17 +71,29 @@ wire [3:0]    issue_tile;
 wire [95:0]   row_data;
 wire [11:0]   bias_data;
 
-wire [95:0]   bc_weight;
-wire [11:0]   bc_bias;
-wire [15:0]   bc_sched;
-wire          bc_stall;
-wire [15:0]   res_sel;
-wire [15:0]   ld_valid;
-wire          ld_kind;
-wire [2:0]    ld_beat;
-wire [127:0]  ld_data;
-wire [15:0]   res_valid;
-wire [2047:0] res_data;
+wire [95:0]   hub_weight;
+wire [11:0]   hub_bias;
+wire [15:0]   hub_sched;
+wire          hub_stall;
+wire [15:0]   hub_sel;
+wire [15:0]   hub_load_valid;
+wire          hub_load_kind;
+wire [2:0]    hub_load_beat;
+wire [127:0]  hub_load_data;
+
+wire [96*GROUPS-1:0]  bc_weight;
+wire [12*GROUPS-1:0]  bc_bias;
+wire [16*GROUPS-1:0]  bc_sched;
+wire [GROUPS-1:0]     bc_stall;
+wire [15:0]           res_sel;
+wire [15:0]           ld_valid;
+wire [GROUPS-1:0]     ld_kind;
+wire [3*GROUPS-1:0]   ld_beat;
+wire [128*GROUPS-1:0] ld_data;
+wire [15:0]           res_valid;
+wire [2047:0]         res_data;
+wire [GROUPS-1:0]     group_valid;
+wire [128*GROUPS-1:0] group_data;
 wire [63:0]   tile_scan_out;
 
 reg           core_reset_n;
@@ -205,11 +218,11 @@ bcast u_bcast (
     .issue_tile  (issue_tile),
     .row_data    (row_data),
     .bias_data   (bias_data),
-    .bc_weight   (bc_weight),
-    .bc_bias     (bc_bias),
-    .bc_sched    (bc_sched),
-    .bc_stall    (bc_stall),
-    .res_sel     (res_sel)
+    .bc_weight   (hub_weight),
+    .bc_bias     (hub_bias),
+    .bc_sched    (hub_sched),
+    .bc_stall    (hub_stall),
+    .res_sel     (hub_sel)
 );
 
 // LOADS
@@ -228,22 +241,23 @@ load_dist u_load_dist (
     .pop_now      (pop_now),
     .slot_ready   (slot_ready),
     .grad_done    (grad_done),
-    .ld_valid     (ld_valid),
-    .ld_kind      (ld_kind),
-    .ld_beat      (ld_beat),
-    .ld_data      (ld_data)
+    .ld_valid     (hub_load_valid),
+    .ld_kind      (hub_load_kind),
+    .ld_beat      (hub_load_beat),
+    .ld_data      (hub_load_data)
 );
 
 // RESULTS
 result_merge #(
+    .GROUPS          (GROUPS),
     .DESC_ADDR_BITS  (DESC_ADDR_BITS),
     .FORCE_ADDR_BITS (FORCE_ADDR_BITS)
 ) u_result_merge (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .port_open   (port_open),
-    .res_valid   (res_valid),
-    .res_data    (res_data),
+    .group_valid (group_valid),
+    .group_data  (group_data),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
     .desc_data   (desc_data),
@@ -254,6 +268,139 @@ result_merge #(
     .force_taken (force_taken)
 );
 
+// CHANNEL STAGES
+// Every tile gets exactly one channel register on each broadcast, load and result path,
+// so all tiles keep the same depth. Each stage serves the tiles around one channel crossing.
+channel_stage #(.TILES(4)) u_channel_southwest (
+    .clk            (clk),
+    .hub_weight     (hub_weight),
+    .hub_bias       (hub_bias),
+    .hub_sched      (hub_sched),
+    .hub_stall      (hub_stall),
+    .hub_sel        ({hub_sel[7], hub_sel[6], hub_sel[1], hub_sel[0]}),
+    .hub_load_valid ({hub_load_valid[7], hub_load_valid[6], hub_load_valid[1], hub_load_valid[0]}),
+    .hub_load_kind  (hub_load_kind),
+    .hub_load_beat  (hub_load_beat),
+    .hub_load_data  (hub_load_data),
+    .bc_weight      (bc_weight[95:0]),
+    .bc_bias        (bc_bias[11:0]),
+    .bc_sched       (bc_sched[15:0]),
+    .bc_stall       (bc_stall[0]),
+    .res_sel        ({res_sel[7], res_sel[6], res_sel[1], res_sel[0]}),
+    .ld_valid       ({ld_valid[7], ld_valid[6], ld_valid[1], ld_valid[0]}),
+    .ld_kind        (ld_kind[0]),
+    .ld_beat        (ld_beat[2:0]),
+    .ld_data        (ld_data[127:0]),
+    .res_valid      ({res_valid[7], res_valid[6], res_valid[1], res_valid[0]}),
+    .res_data       ({res_data[1023:896], res_data[895:768], res_data[255:128], res_data[127:0]}),
+    .group_valid    (group_valid[0]),
+    .group_data     (group_data[127:0])
+);
+
+channel_stage #(.TILES(4)) u_channel_northwest (
+    .clk            (clk),
+    .hub_weight     (hub_weight),
+    .hub_bias       (hub_bias),
+    .hub_sched      (hub_sched),
+    .hub_stall      (hub_stall),
+    .hub_sel        ({hub_sel[14], hub_sel[13], hub_sel[11], hub_sel[10]}),
+    .hub_load_valid ({hub_load_valid[14], hub_load_valid[13], hub_load_valid[11], hub_load_valid[10]}),
+    .hub_load_kind  (hub_load_kind),
+    .hub_load_beat  (hub_load_beat),
+    .hub_load_data  (hub_load_data),
+    .bc_weight      (bc_weight[191:96]),
+    .bc_bias        (bc_bias[23:12]),
+    .bc_sched       (bc_sched[31:16]),
+    .bc_stall       (bc_stall[1]),
+    .res_sel        ({res_sel[14], res_sel[13], res_sel[11], res_sel[10]}),
+    .ld_valid       ({ld_valid[14], ld_valid[13], ld_valid[11], ld_valid[10]}),
+    .ld_kind        (ld_kind[1]),
+    .ld_beat        (ld_beat[5:3]),
+    .ld_data        (ld_data[255:128]),
+    .res_valid      ({res_valid[14], res_valid[13], res_valid[11], res_valid[10]}),
+    .res_data       ({res_data[1919:1792], res_data[1791:1664], res_data[1535:1408], res_data[1407:1280]}),
+    .group_valid    (group_valid[1]),
+    .group_data     (group_data[255:128])
+);
+
+channel_stage #(.TILES(2)) u_channel_north (
+    .clk            (clk),
+    .hub_weight     (hub_weight),
+    .hub_bias       (hub_bias),
+    .hub_sched      (hub_sched),
+    .hub_stall      (hub_stall),
+    .hub_sel        ({hub_sel[15], hub_sel[12]}),
+    .hub_load_valid ({hub_load_valid[15], hub_load_valid[12]}),
+    .hub_load_kind  (hub_load_kind),
+    .hub_load_beat  (hub_load_beat),
+    .hub_load_data  (hub_load_data),
+    .bc_weight      (bc_weight[287:192]),
+    .bc_bias        (bc_bias[35:24]),
+    .bc_sched       (bc_sched[47:32]),
+    .bc_stall       (bc_stall[2]),
+    .res_sel        ({res_sel[15], res_sel[12]}),
+    .ld_valid       ({ld_valid[15], ld_valid[12]}),
+    .ld_kind        (ld_kind[2]),
+    .ld_beat        (ld_beat[8:6]),
+    .ld_data        (ld_data[383:256]),
+    .res_valid      ({res_valid[15], res_valid[12]}),
+    .res_data       ({res_data[2047:1920], res_data[1663:1536]}),
+    .group_valid    (group_valid[2]),
+    .group_data     (group_data[383:256])
+);
+
+channel_stage #(.TILES(2)) u_channel_south (
+    .clk            (clk),
+    .hub_weight     (hub_weight),
+    .hub_bias       (hub_bias),
+    .hub_sched      (hub_sched),
+    .hub_stall      (hub_stall),
+    .hub_sel        ({hub_sel[3], hub_sel[2]}),
+    .hub_load_valid ({hub_load_valid[3], hub_load_valid[2]}),
+    .hub_load_kind  (hub_load_kind),
+    .hub_load_beat  (hub_load_beat),
+    .hub_load_data  (hub_load_data),
+    .bc_weight      (bc_weight[383:288]),
+    .bc_bias        (bc_bias[47:36]),
+    .bc_sched       (bc_sched[63:48]),
+    .bc_stall       (bc_stall[3]),
+    .res_sel        ({res_sel[3], res_sel[2]}),
+    .ld_valid       ({ld_valid[3], ld_valid[2]}),
+    .ld_kind        (ld_kind[3]),
+    .ld_beat        (ld_beat[11:9]),
+    .ld_data        (ld_data[511:384]),
+    .res_valid      ({res_valid[3], res_valid[2]}),
+    .res_data       ({res_data[511:384], res_data[383:256]}),
+    .group_valid    (group_valid[3]),
+    .group_data     (group_data[511:384])
+);
+
+channel_stage #(.TILES(4)) u_channel_east (
+    .clk            (clk),
+    .hub_weight     (hub_weight),
+    .hub_bias       (hub_bias),
+    .hub_sched      (hub_sched),
+    .hub_stall      (hub_stall),
+    .hub_sel        ({hub_sel[9], hub_sel[8], hub_sel[5], hub_sel[4]}),
+    .hub_load_valid ({hub_load_valid[9], hub_load_valid[8], hub_load_valid[5], hub_load_valid[4]}),
+    .hub_load_kind  (hub_load_kind),
+    .hub_load_beat  (hub_load_beat),
+    .hub_load_data  (hub_load_data),
+    .bc_weight      (bc_weight[479:384]),
+    .bc_bias        (bc_bias[59:48]),
+    .bc_sched       (bc_sched[79:64]),
+    .bc_stall       (bc_stall[4]),
+    .res_sel        ({res_sel[9], res_sel[8], res_sel[5], res_sel[4]}),
+    .ld_valid       ({ld_valid[9], ld_valid[8], ld_valid[5], ld_valid[4]}),
+    .ld_kind        (ld_kind[4]),
+    .ld_beat        (ld_beat[14:12]),
+    .ld_data        (ld_data[639:512]),
+    .res_valid      ({res_valid[9], res_valid[8], res_valid[5], res_valid[4]}),
+    .res_data       ({res_data[1279:1152], res_data[1151:1024], res_data[767:640], res_data[639:512]}),
+    .group_valid    (group_valid[4]),
+    .group_data     (group_data[639:512])
+);
+
 // TILES
 desc_tile u_tile0 (
     .clk       (clk),
@@ -262,15 +409,15 @@ desc_tile u_tile0 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[3:0]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[95:0]),
+    .bc_bias   (bc_bias[11:0]),
+    .bc_sched  (bc_sched[15:0]),
+    .bc_stall  (bc_stall[0]),
     .res_sel   (res_sel[0]),
     .ld_valid  (ld_valid[0]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[0]),
+    .ld_beat   (ld_beat[2:0]),
+    .ld_data   (ld_data[127:0]),
     .res_valid (res_valid[0]),
     .res_data  (res_data[127:0])
 );
@@ -282,15 +429,15 @@ desc_tile u_tile1 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[7:4]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[95:0]),
+    .bc_bias   (bc_bias[11:0]),
+    .bc_sched  (bc_sched[15:0]),
+    .bc_stall  (bc_stall[0]),
     .res_sel   (res_sel[1]),
     .ld_valid  (ld_valid[1]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[0]),
+    .ld_beat   (ld_beat[2:0]),
+    .ld_data   (ld_data[127:0]),
     .res_valid (res_valid[1]),
     .res_data  (res_data[255:128])
 );
@@ -302,15 +449,15 @@ desc_tile u_tile2 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[11:8]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[383:288]),
+    .bc_bias   (bc_bias[47:36]),
+    .bc_sched  (bc_sched[63:48]),
+    .bc_stall  (bc_stall[3]),
     .res_sel   (res_sel[2]),
     .ld_valid  (ld_valid[2]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[3]),
+    .ld_beat   (ld_beat[11:9]),
+    .ld_data   (ld_data[511:384]),
     .res_valid (res_valid[2]),
     .res_data  (res_data[383:256])
 );
@@ -322,15 +469,15 @@ desc_tile u_tile3 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[15:12]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[383:288]),
+    .bc_bias   (bc_bias[47:36]),
+    .bc_sched  (bc_sched[63:48]),
+    .bc_stall  (bc_stall[3]),
     .res_sel   (res_sel[3]),
     .ld_valid  (ld_valid[3]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[3]),
+    .ld_beat   (ld_beat[11:9]),
+    .ld_data   (ld_data[511:384]),
     .res_valid (res_valid[3]),
     .res_data  (res_data[511:384])
 );
@@ -342,15 +489,15 @@ desc_tile u_tile4 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[19:16]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[479:384]),
+    .bc_bias   (bc_bias[59:48]),
+    .bc_sched  (bc_sched[79:64]),
+    .bc_stall  (bc_stall[4]),
     .res_sel   (res_sel[4]),
     .ld_valid  (ld_valid[4]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[4]),
+    .ld_beat   (ld_beat[14:12]),
+    .ld_data   (ld_data[639:512]),
     .res_valid (res_valid[4]),
     .res_data  (res_data[639:512])
 );
@@ -362,15 +509,15 @@ desc_tile u_tile5 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[23:20]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[479:384]),
+    .bc_bias   (bc_bias[59:48]),
+    .bc_sched  (bc_sched[79:64]),
+    .bc_stall  (bc_stall[4]),
     .res_sel   (res_sel[5]),
     .ld_valid  (ld_valid[5]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[4]),
+    .ld_beat   (ld_beat[14:12]),
+    .ld_data   (ld_data[639:512]),
     .res_valid (res_valid[5]),
     .res_data  (res_data[767:640])
 );
@@ -382,15 +529,15 @@ desc_tile u_tile6 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[27:24]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[95:0]),
+    .bc_bias   (bc_bias[11:0]),
+    .bc_sched  (bc_sched[15:0]),
+    .bc_stall  (bc_stall[0]),
     .res_sel   (res_sel[6]),
     .ld_valid  (ld_valid[6]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[0]),
+    .ld_beat   (ld_beat[2:0]),
+    .ld_data   (ld_data[127:0]),
     .res_valid (res_valid[6]),
     .res_data  (res_data[895:768])
 );
@@ -402,15 +549,15 @@ desc_tile u_tile7 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[31:28]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[95:0]),
+    .bc_bias   (bc_bias[11:0]),
+    .bc_sched  (bc_sched[15:0]),
+    .bc_stall  (bc_stall[0]),
     .res_sel   (res_sel[7]),
     .ld_valid  (ld_valid[7]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[0]),
+    .ld_beat   (ld_beat[2:0]),
+    .ld_data   (ld_data[127:0]),
     .res_valid (res_valid[7]),
     .res_data  (res_data[1023:896])
 );
@@ -422,15 +569,15 @@ desc_tile u_tile8 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[35:32]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[479:384]),
+    .bc_bias   (bc_bias[59:48]),
+    .bc_sched  (bc_sched[79:64]),
+    .bc_stall  (bc_stall[4]),
     .res_sel   (res_sel[8]),
     .ld_valid  (ld_valid[8]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[4]),
+    .ld_beat   (ld_beat[14:12]),
+    .ld_data   (ld_data[639:512]),
     .res_valid (res_valid[8]),
     .res_data  (res_data[1151:1024])
 );
@@ -442,15 +589,15 @@ desc_tile u_tile9 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[39:36]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[479:384]),
+    .bc_bias   (bc_bias[59:48]),
+    .bc_sched  (bc_sched[79:64]),
+    .bc_stall  (bc_stall[4]),
     .res_sel   (res_sel[9]),
     .ld_valid  (ld_valid[9]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[4]),
+    .ld_beat   (ld_beat[14:12]),
+    .ld_data   (ld_data[639:512]),
     .res_valid (res_valid[9]),
     .res_data  (res_data[1279:1152])
 );
@@ -462,15 +609,15 @@ desc_tile u_tile10 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[43:40]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[191:96]),
+    .bc_bias   (bc_bias[23:12]),
+    .bc_sched  (bc_sched[31:16]),
+    .bc_stall  (bc_stall[1]),
     .res_sel   (res_sel[10]),
     .ld_valid  (ld_valid[10]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[1]),
+    .ld_beat   (ld_beat[5:3]),
+    .ld_data   (ld_data[255:128]),
     .res_valid (res_valid[10]),
     .res_data  (res_data[1407:1280])
 );
@@ -482,15 +629,15 @@ desc_tile u_tile11 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[47:44]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[191:96]),
+    .bc_bias   (bc_bias[23:12]),
+    .bc_sched  (bc_sched[31:16]),
+    .bc_stall  (bc_stall[1]),
     .res_sel   (res_sel[11]),
     .ld_valid  (ld_valid[11]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[1]),
+    .ld_beat   (ld_beat[5:3]),
+    .ld_data   (ld_data[255:128]),
     .res_valid (res_valid[11]),
     .res_data  (res_data[1535:1408])
 );
@@ -502,15 +649,15 @@ desc_tile u_tile12 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[51:48]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[287:192]),
+    .bc_bias   (bc_bias[35:24]),
+    .bc_sched  (bc_sched[47:32]),
+    .bc_stall  (bc_stall[2]),
     .res_sel   (res_sel[12]),
     .ld_valid  (ld_valid[12]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[2]),
+    .ld_beat   (ld_beat[8:6]),
+    .ld_data   (ld_data[383:256]),
     .res_valid (res_valid[12]),
     .res_data  (res_data[1663:1536])
 );
@@ -522,15 +669,15 @@ desc_tile u_tile13 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[55:52]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[191:96]),
+    .bc_bias   (bc_bias[23:12]),
+    .bc_sched  (bc_sched[31:16]),
+    .bc_stall  (bc_stall[1]),
     .res_sel   (res_sel[13]),
     .ld_valid  (ld_valid[13]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[1]),
+    .ld_beat   (ld_beat[5:3]),
+    .ld_data   (ld_data[255:128]),
     .res_valid (res_valid[13]),
     .res_data  (res_data[1791:1664])
 );
@@ -542,15 +689,15 @@ desc_tile u_tile14 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[59:56]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[191:96]),
+    .bc_bias   (bc_bias[23:12]),
+    .bc_sched  (bc_sched[31:16]),
+    .bc_stall  (bc_stall[1]),
     .res_sel   (res_sel[14]),
     .ld_valid  (ld_valid[14]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[1]),
+    .ld_beat   (ld_beat[5:3]),
+    .ld_data   (ld_data[255:128]),
     .res_valid (res_valid[14]),
     .res_data  (res_data[1919:1792])
 );
@@ -562,15 +709,15 @@ desc_tile u_tile15 (
     .test_mode (test_mode),
     .scan_in   (4'd0),
     .scan_out  (tile_scan_out[63:60]),
-    .bc_weight (bc_weight),
-    .bc_bias   (bc_bias),
-    .bc_sched  (bc_sched),
-    .bc_stall  (bc_stall),
+    .bc_weight (bc_weight[287:192]),
+    .bc_bias   (bc_bias[35:24]),
+    .bc_sched  (bc_sched[47:32]),
+    .bc_stall  (bc_stall[2]),
     .res_sel   (res_sel[15]),
     .ld_valid  (ld_valid[15]),
-    .ld_kind   (ld_kind),
-    .ld_beat   (ld_beat),
-    .ld_data   (ld_data),
+    .ld_kind   (ld_kind[2]),
+    .ld_beat   (ld_beat[8:6]),
+    .ld_data   (ld_data[383:256]),
     .res_valid (res_valid[15]),
     .res_data  (res_data[2047:1920])
 );

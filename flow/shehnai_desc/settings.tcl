@@ -21,6 +21,17 @@ set tile_slots {
 }
 set hub_slots {{2 1} {3 1}}
 
+# CHANNEL STAGES
+# stage {column row}: placed in the vertical channel left of column, centred on the channel below row
+set channel_stages {
+  u_channel_southwest {2 1}
+  u_channel_northwest {1 2}
+  u_channel_north     {2 2}
+  u_channel_south     {3 1}
+  u_channel_east      {4 1}
+}
+set channel_stage_reach 40.0         ;# stretch of channel above and below the centre
+
 # PINS
 set west_pins {nbr_valid nbr_ready nbr_data reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en test_mode scan_in scan_out}
 set south_pins {force_valid force_ready force_data}

@@ -22,6 +22,15 @@ if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*not found} $sdc_messages unmatched
 # A first placement without timing gives the locations that the chains are ordered by.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+# HELD CELLS
+# Standard cells that the floorplan held in place are released, so that repair can resize them
+# and detailed placement can legalize the buffers around them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN CHAINS
 source flow/tcl/scan_stitch.tcl
 
@@ -35,7 +44,15 @@ buffer_ports
 if {$timing_driven_placement} {
   global_placement -timing_driven -keep_resize_below_overflow 1.0 -density $place_density -pad_left 1 -pad_right 1
 } else {
+  estimate_parasitics -placement
   repair_design -max_wire_length $max_wire_length
+
+  # Setup repair is judged on the functional paths, as sign-off's func mode sees them, so the
+  # test controls are held at 0 for it and set free again for the later stages.
+  set test_controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_controls
+  repair_timing -setup
+  unset_case_analysis $test_controls
 }
 global_connect
 

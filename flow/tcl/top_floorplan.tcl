@@ -141,4 +141,93 @@ if {[llength $unplaced]} {
 # SCAN FLOPS
 source flow/tcl/scan_swap.tcl
 
+# CHANNEL STAGES
+# Each stage of channel registers is placed in a channel at the hub corner nearest its tiles.
+# The hub side is the tighter half of each path, because one hub register drives all five
+# stages, while a tile's own registers leave over 500 ps on the tile side. The cells are spread
+# over the rows of that stretch of channel and held (FIRM) through the first global placement.
+# A placement region would do the same, but global placement diverges on regions this narrow
+# beside the tiles (GPL-0304).
+set dbu [$block getDbUnitsPerMicron]
+set cell_gap [expr {round(0.54 * $dbu)}]
+foreach {stage centre} $channel_stages {
+  lassign $centre column row
+  set x0 [expr {round(($column * $pitch - $pitch + $tile_offset + $side + $macro_halo) * $dbu)}]
+  set x1 [expr {round(($column * $pitch + $tile_offset - $macro_halo) * $dbu)}]
+  set y0 [expr {round(($row * $pitch - $channel_stage_reach) * $dbu)}]
+  set y1 [expr {round(($row * $pitch + $channel_stage_reach) * $dbu)}]
+
+  set members {}
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match "$stage.*" [$inst getName]]} {
+      lappend members $inst
+    } elseif {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "channel stages: no cell of $stage found"
+  }
+
+  set stage_rows {}
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend stage_rows [list [$box yMin] $candidate]
+    }
+  }
+  set stage_rows [lsort -integer -index 0 $stage_rows]
+
+  # Cells go row by row from the bottom, evenly over the rows, with a gap between neighbours.
+  set count [llength $members]
+  set row_count [llength $stage_rows]
+  set index 0
+  set row_index 0
+  set x $x0
+  foreach inst $members {
+    set wanted [expr {$index * $row_count / $count}]
+    if {$wanted > $row_index} {
+      set row_index $wanted
+      set x $x0
+    }
+    set width [[$inst getMaster] getWidth]
+    while 1 {
+      if {$row_index >= $row_count} {
+        error "channel stages: $stage does not fit between y [expr {$y0 / $dbu}] and [expr {$y1 / $dbu}] um"
+      }
+      lassign [lindex $stage_rows $row_index] y placement_row
+      set site [[$placement_row getSite] getWidth]
+      set origin [[$placement_row getBBox] xMin]
+      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+      if {$x + $width > $x1} {
+        incr row_index
+        set x $x0
+        continue
+      }
+      set blocked 0
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$ox1 > $x && $ox0 < $x + $width && $oy1 > $y && $oy0 < $y + [[$inst getMaster] getHeight]} {
+          set blocked $ox1
+          break
+        }
+      }
+      if {$blocked} {
+        set x $blocked
+        continue
+      }
+      break
+    }
+    $inst setOrient [$placement_row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + $cell_gap}]
+    incr index
+  }
+  puts [format "channel stage %s: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $stage $count \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 write_db $build/2_1_floorplan.odb
