@@ -3,6 +3,8 @@
   "files": [
     "rtl/clock_gate.v",
     "rtl/rsqrt_seed.v",
+    "rtl/pair_product.v",
+    "rtl/pair_sum.v",
     "rtl/pair_unit.v",
     "rtl/mac_lane.v",
     "rtl/mac_array.v",

@@ -85,9 +85,10 @@ always @(posedge clk) begin
 end
 
 // FRONT MULTIPLIER
-reg        [15:0] front_mul_a;
-reg        [16:0] front_mul_b;
-reg        [32:0] front_product;
+reg        [16:0] front_mul_a;
+reg        [17:0] front_mul_b;
+wire       [26:0] front_low_full;
+wire       [25:0] front_high_full;
 reg        [16:0] front_result;
 reg        [14:0] y0;
 reg        [15:0] mant;
@@ -102,52 +103,100 @@ always @* begin
     endcase
 end
 
-wire [15:0] square_abs = square_in[15] ? 16'd0 - square_in : square_in;
 wire [16:0] distance_over = {1'b0, front_r} - {1'b0, rin};
 
 always @(posedge clk) begin
     case (front_step)
-    5'd1, 5'd2, 5'd3: begin  // squares
-        front_mul_a <= square_abs;
-        front_mul_b <= {1'b0, square_abs};
+    5'd1, 5'd2, 5'd3: begin  // squares, signed
+        front_mul_a <= {square_in[15], square_in};
+        front_mul_b <= {{2{square_in[15]}}, square_in};
     end
     5'd9: begin  // t1
-        front_mul_a <= {1'b0, y0};
-        front_mul_b <= {2'b0, y0};
+        front_mul_a <= {2'b0, y0};
+        front_mul_b <= {3'b0, y0};
     end
     5'd12: begin  // t2
-        front_mul_a <= mant;
-        front_mul_b <= front_result;
+        front_mul_a <= {1'b0, mant};
+        front_mul_b <= {1'b0, front_result};
     end
     5'd15: begin  // y1
-        front_mul_a <= {1'b0, y0};
-        front_mul_b <= 17'd98304 - front_result;
+        front_mul_a <= {2'b0, y0};
+        front_mul_b <= {1'b0, 17'd98304 - front_result};
     end
     5'd18: begin  // r
-        front_mul_a <= mant;
-        front_mul_b <= front_result;
+        front_mul_a <= {1'b0, mant};
+        front_mul_b <= {1'b0, front_result};
     end
     5'd22: begin  // u
-        front_mul_a <= distance_over[16] ? 16'd0 : distance_over[15:0];
-        front_mul_b <= {1'b0, invw};
+        front_mul_a <= distance_over[16] ? 17'd0 : {1'b0, distance_over[15:0]};
+        front_mul_b <= {2'b0, invw};
     end
     default: begin
     end
     endcase
 end
 
-always @(posedge clk) begin
-    front_product <= front_mul_a * front_mul_b;
-end
+// The multiply is split into two partial products that the next stage adds. Multipliers and wide
+// adders of this unit are small modules of their own, because synthesis maps them into much slower
+// logic inside this large module. Squares are taken of the signed components, to keep a negate off
+// the operand path.
+pair_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (10)
+) front_low_multiplier (
+    .clk (clk),
+    .a   (front_mul_a),
+    .b   ({1'b0, front_mul_b[8:0]}),
+    .p   (front_low_full)
+);
+
+pair_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (9)
+) front_high_multiplier (
+    .clk (clk),
+    .a   (front_mul_a),
+    .b   (front_mul_b[17:9]),
+    .p   (front_high_full)
+);
+
+wire [24:0] front_low = front_low_full[24:0];
+wire [23:0] front_high = front_high_full[23:0];
+wire [32:0] front_product;
+
+pair_sum #(
+    .WIDTH (33)
+) front_product_sum (
+    .a       ({front_high, 9'd0}),
+    .b       ({8'd0, front_low}),
+    .c       (33'd0),
+    .carry_a (1'b0),
+    .carry_b (1'b0),
+    .sum     (front_product)
+);
 
 // SQUARED DISTANCE
+// The partial products of a square can be negative, so the low one is sign-extended here. Every
+// other product of the front engine has unsigned operands and positive partial products.
 reg [31:0] dist2;
 
+wire [31:0] dist2_base = (front_step == 5'd3) ? 32'd0 : dist2;
+wire [31:0] dist2_next;
+
+pair_sum #(
+    .WIDTH (32)
+) dist2_sum (
+    .a       (dist2_base),
+    .b       ({front_high[22:0], 9'd0}),
+    .c       ({{5{front_low_full[26]}}, front_low_full}),
+    .carry_a (1'b0),
+    .carry_b (1'b0),
+    .sum     (dist2_next)
+);
+
 always @(posedge clk) begin
-    if (front_step == 5'd3)
-        dist2 <= front_product[31:0];
-    else if (front_step == 5'd4 || front_step == 5'd5)
-        dist2 <= dist2 + front_product[31:0];
+    if (front_step == 5'd3 || front_step == 5'd4 || front_step == 5'd5)
+        dist2 <= dist2_next;
 end
 
 // CUTOFF AND EXPONENT
@@ -197,36 +246,54 @@ always @(posedge clk) begin
 end
 
 // FRONT ROUNDING
-reg  [21:0] front_quotient;
-reg         front_guard;
-reg         front_sticky;
+// Round half to even at bit k is done as (product + 2^(k-1) - 1 + product[k]) >> k, so that the
+// partial products and the rounding share one adder. Bits 16 to 9 of the product come from a short
+// add of the partial products, because the low partial product alone fills bits 8 to 0.
+// The rounding point is decoded one step ahead and registered, to keep the decode off the adder.
+reg         front_shift15;
+reg         front_shift14;
+reg         front_shift16;
 
-always @* begin
-    case (front_step)
-    5'd11: begin
-        front_quotient = {4'd0, front_product[32:15]};
-        front_guard = front_product[14];
-        front_sticky = |front_product[13:0];
-    end
-    5'd14: begin
-        front_quotient = {3'd0, front_product[32:14]};
-        front_guard = front_product[13];
-        front_sticky = |front_product[12:0];
-    end
-    5'd17: begin
-        front_quotient = {5'd0, front_product[32:16]};
-        front_guard = front_product[15];
-        front_sticky = |front_product[14:0];
-    end
-    default: begin
-        front_quotient = front_product[32:11];
-        front_guard = front_product[10];
-        front_sticky = |front_product[9:0];
-    end
-    endcase
+always @(posedge clk) begin
+    front_shift15 <= !start && (front_step == 5'd10);
+    front_shift14 <= !start && (front_step == 5'd13);
+    front_shift16 <= !start && (front_step == 5'd16);
 end
 
-wire [21:0] front_rounded = front_quotient + {21'd0, front_guard & (front_sticky | front_quotient[0])};
+wire [7:0]  front_middle = front_high[7:0] + front_low[16:9];
+reg  [15:0] front_bias;
+reg         front_odd;
+
+always @* begin
+    if (front_shift15) begin
+        front_bias = 16'h3fff;
+        front_odd = front_middle[6];
+    end else if (front_shift14) begin
+        front_bias = 16'h1fff;
+        front_odd = front_middle[5];
+    end else if (front_shift16) begin
+        front_bias = 16'h7fff;
+        front_odd = front_middle[7];
+    end else begin
+        front_bias = 16'h03ff;
+        front_odd = front_middle[2];
+    end
+end
+
+// This adder stays in the unit, because front_odd arrives late and the carry chain must be built for it.
+wire [33:0] front_biased = {1'b0, front_high, 9'd0} + {9'd0, front_low} + {18'd0, front_bias} + {33'd0, front_odd};
+reg  [21:0] front_rounded;
+
+always @* begin
+    if (front_shift15)
+        front_rounded = {3'd0, front_biased[33:15]};
+    else if (front_shift14)
+        front_rounded = {2'd0, front_biased[33:14]};
+    else if (front_shift16)
+        front_rounded = {4'd0, front_biased[33:16]};
+    else
+        front_rounded = front_biased[32:11];
+end
 
 always @(posedge clk) begin
     case (front_step)
@@ -307,7 +374,8 @@ end
 // BACK MULTIPLIER
 reg        [14:0] back_mul_a;
 reg signed [17:0] back_mul_b;
-reg signed [33:0] back_product;
+wire       [26:0] back_low_full;
+wire       [25:0] back_high_full;
 reg signed [15:0] back_result;
 reg        [12:0] back_u2;
 reg signed [17:0] poly_sw;
@@ -355,9 +423,28 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    back_product <= $signed({1'b0, back_mul_a}) * back_mul_b;
-end
+pair_product #(
+    .A_WIDTH (9),
+    .B_WIDTH (18)
+) back_low_multiplier (
+    .clk (clk),
+    .a   ({1'b0, back_mul_a[7:0]}),
+    .b   (back_mul_b),
+    .p   (back_low_full)
+);
+
+pair_product #(
+    .A_WIDTH (8),
+    .B_WIDTH (18)
+) back_high_multiplier (
+    .clk (clk),
+    .a   ({1'b0, back_mul_a[14:8]}),
+    .b   (back_mul_b),
+    .p   (back_high_full)
+);
+
+wire [25:0] back_low = back_low_full[25:0];
+wire [24:0] back_high = back_high_full[24:0];
 
 // SWITCH POLYNOMIALS
 // The dsw constant term goes in as 4 * (15u - 30720), so that no partial sum leaves 18 bits.
@@ -389,12 +476,21 @@ always @(posedge clk) begin
 end
 
 // BACK ROUNDING
-wire               back_round11 = (back_step == 5'd17) || (back_step == 5'd18) || (back_step == 5'd19);
-wire signed [22:0] back_quotient = back_round11 ? back_product[33:11] : {back_product[33], back_product[33:12]};
-wire               back_guard = back_round11 ? back_product[10] : back_product[11];
-wire               back_sticky = back_round11 ? (|back_product[9:0]) : (|back_product[10:0]);
-wire signed [22:0] back_offset = (back_step == 5'd8) ? 23'sd4096 : 23'sd0;
-wire signed [22:0] back_rounded = back_quotient + back_offset + $signed({22'd0, back_guard & (back_sticky | back_quotient[0])});
+// Rounded as in the front engine, with the sw offset of 4096 added above the rounding bit.
+reg back_shift11;
+reg back_offset;
+
+always @(posedge clk) begin
+    back_shift11 <= (front_step != FRONT_LAST[4:0]) && (back_step >= 5'd16) && (back_step <= 5'd18);
+    back_offset <= (front_step != FRONT_LAST[4:0]) && (back_step == 5'd7);
+end
+
+wire        [4:0]  back_middle = back_high[4:0] + back_low[12:8];
+wire               back_odd = back_shift11 ? back_middle[3] : back_middle[4];
+wire        [35:0] back_bias = back_offset ? 36'h10007ff : back_shift11 ? 36'h3ff : 36'h7ff;
+wire        [35:0] back_biased = {{3{back_high[24]}}, back_high, 8'd0} + {{10{back_low[25]}}, back_low} + back_bias + {35'd0, back_odd};
+
+wire signed [22:0] back_rounded = back_shift11 ? back_biased[33:11] : back_biased[34:12];
 
 always @(posedge clk) begin
     case (back_step)
@@ -538,7 +634,8 @@ end
 // first and then the lower 12 bits unsigned, to keep it at 17x19 like the other stages.
 reg signed [16:0] force_mul_a;
 reg signed [18:0] force_mul_b;
-reg signed [35:0] force_product;
+wire       [27:0] force_low_full;
+wire       [25:0] force_high;
 reg signed [13:0] ex;
 reg signed [13:0] ey;
 reg signed [13:0] ez;
@@ -549,14 +646,21 @@ reg signed [23:0] b_value;
 reg signed [23:0] c_value;
 
 wire signed [18:0] inv_r_wide = {4'd0, entry_inv_r};
-wire signed [18:0] a_minus_s = {a_value[17], a_value} - {4'd0, entry_s};
-wire signed [18:0] a_minus_2s = {a_value[17], a_value} - {3'd0, entry_s, 1'b0};
+reg  signed [18:0] a_minus_s;
+reg  signed [18:0] a_minus_2s;
 wire signed [16:0] gve_high = {{5{gve_value[23]}}, gve_value[23:12]};
 wire signed [16:0] gve_low = {5'd0, gve_value[11:0]};
 wire signed [16:0] b_high = {{5{b_value[23]}}, b_value[23:12]};
 wire signed [16:0] b_low = {5'd0, b_value[11:0]};
 wire signed [16:0] c_high = {{5{c_value[23]}}, c_value[23:12]};
 wire signed [16:0] c_low = {5'd0, c_value[11:0]};
+
+// The B factors are registered a step ahead of their use at steps 9 and 11, which keeps the
+// subtract off the operand path. a_value is written at step 7 and read-only after that.
+always @(posedge clk) begin
+    a_minus_s <= {a_value[17], a_value} - {4'd0, entry_s};
+    a_minus_2s <= {a_value[17], a_value} - {3'd0, entry_s, 1'b0};
+end
 
 always @(posedge clk) begin
     case (force_step)
@@ -648,85 +752,175 @@ always @(posedge clk) begin
     endcase
 end
 
+pair_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (11)
+) force_low_multiplier (
+    .clk (clk),
+    .a   (force_mul_a),
+    .b   ({1'b0, force_mul_b[9:0]}),
+    .p   (force_low_full)
+);
+
+pair_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (9)
+) force_high_multiplier (
+    .clk (clk),
+    .a   (force_mul_a),
+    .b   (force_mul_b[18:10]),
+    .p   (force_high)
+);
+
+wire [26:0] force_low = force_low_full[26:0];
+
+// ACCUMULATE CONTROL
+// The controls are decoded one step ahead and registered, to keep the decode off the accumulator path.
+reg sum_enable;
+reg sum_load;
+reg sum_negate;
+reg sum_exact;
+reg sum_low;
+reg sum_round11;
+
 always @(posedge clk) begin
-    force_product <= force_mul_a * force_mul_b;
+    sum_enable <= 1'b0;
+    sum_load <= 1'b0;
+    sum_negate <= 1'b0;
+    sum_exact <= 1'b0;
+    sum_low <= 1'b0;
+    sum_round11 <= 1'b0;
+    if (rst_n && !force_start) begin
+        case (force_step)
+        6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd9, 6'd10: begin
+            sum_enable <= 1'b1;
+            sum_load <= 1'b1;
+        end
+        6'd7, 6'd8: begin
+            sum_enable <= 1'b1;
+        end
+        6'd12: begin
+            sum_enable <= 1'b1;
+            sum_exact <= 1'b1;
+        end
+        6'd13, 6'd18: begin
+            sum_enable <= 1'b1;
+            sum_low <= 1'b1;
+        end
+        6'd17: begin
+            sum_enable <= 1'b1;
+            sum_load <= 1'b1;
+            sum_exact <= 1'b1;
+        end
+        6'd19, 6'd24, 6'd27: begin
+            sum_enable <= 1'b1;
+            sum_load <= 1'b1;
+            sum_negate <= 1'b1;
+        end
+        6'd22, 6'd25, 6'd28: begin
+            sum_enable <= 1'b1;
+            sum_negate <= 1'b1;
+            sum_exact <= 1'b1;
+        end
+        6'd23, 6'd26, 6'd29: begin
+            sum_enable <= 1'b1;
+            sum_negate <= 1'b1;
+            sum_low <= 1'b1;
+        end
+        default: begin
+        end
+        endcase
+        sum_round11 <= (force_step >= 6'd2) && (force_step <= 6'd4);
+    end
 end
 
 // ROUND AND ACCUMULATE
-// The rounding increment enters the accumulator adder as its carry. A subtracted term is added
-// inverted with the carry inverted too, which gives -(quotient + round_up) in one adder.
+// The product is high * 2^10 + low. A rounded quotient enters the accumulator as the two partial
+// quotients plus the carry out of the bits below the rounding point and the rounding increment.
+// A subtracted term is added inverted with both carries inverted too, which gives
+// -(quotient + round_up) in one adder.
 // An upper-half product is added exactly and leaves its LSB in high_parity, because the tie of
 // the lower half must round to even on the whole quotient.
 reg  signed [33:0] force_sum;
 reg                high_parity;
-reg                sum_enable;
-reg                sum_load;
-reg                sum_negate;
-reg                sum_exact;
-reg                sum_low;
-wire               force_round11 = (force_step >= 6'd3) && (force_step <= 6'd5);
-wire signed [24:0] round_quotient = force_round11 ? force_product[35:11] : {force_product[35], force_product[35:12]};
-wire               force_guard = force_round11 ? force_product[10] : force_product[11];
-wire               force_sticky = force_round11 ? (|force_product[9:0]) : (|force_product[10:0]);
-wire               quotient_odd = round_quotient[0] ^ (sum_low & high_parity);
+wire        [2:0]  low_fraction = {1'b0, force_high[1:0]} + {1'b0, force_low[11:10]};
+wire               low_sticky = |force_low[9:0];
+wire               carry11 = force_high[0] & force_low[10];
+wire               guard11 = force_high[0] ^ force_low[10];
+wire               quotient_lsb = sum_round11 ? (force_high[1] ^ force_low[11] ^ carry11) : (force_high[2] ^ force_low[12] ^ low_fraction[2]);
+wire               quotient_odd = quotient_lsb ^ (sum_low & high_parity);
+wire               force_guard = sum_round11 ? guard11 : low_fraction[1];
+wire               force_sticky = sum_round11 ? low_sticky : (low_fraction[0] | low_sticky);
 wire               round_up = !sum_exact & force_guard & (force_sticky | quotient_odd);
-wire signed [33:0] quotient_wide = sum_exact ? {{2{force_product[31]}}, force_product[31:0]} : {{9{round_quotient[24]}}, round_quotient};
-wire signed [33:0] addend = sum_negate ? ~quotient_wide : quotient_wide;
-wire signed [33:0] sum_base = sum_load ? 34'sd0 : force_sum;
-wire signed [33:0] sum_carry = {33'd0, sum_negate ^ round_up};
+wire               low_carry = !sum_exact & (sum_round11 ? carry11 : low_fraction[2]);
+reg         [33:0] high_term;
+reg         [33:0] low_term;
 
 always @* begin
-    sum_enable = 1'b0;
-    sum_load = 1'b0;
-    sum_negate = 1'b0;
-    sum_exact = 1'b0;
-    sum_low = 1'b0;
-    case (force_step)
-    6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd10, 6'd11: begin
-        sum_enable = 1'b1;
-        sum_load = 1'b1;
+    if (sum_exact) begin
+        high_term = {force_high[23:0], 10'd0};
+        low_term = {{7{force_low[26]}}, force_low};
+    end else if (sum_round11) begin
+        high_term = {{9{force_high[25]}}, force_high[25:1]};
+        low_term = {{18{force_low[26]}}, force_low[26:11]};
+    end else begin
+        high_term = {{10{force_high[25]}}, force_high[25:2]};
+        low_term = {{19{force_low[26]}}, force_low[26:12]};
     end
-    6'd8, 6'd9: begin
-        sum_enable = 1'b1;
-    end
-    6'd13: begin
-        sum_enable = 1'b1;
-        sum_exact = 1'b1;
-    end
-    6'd14, 6'd19: begin
-        sum_enable = 1'b1;
-        sum_low = 1'b1;
-    end
-    6'd18: begin
-        sum_enable = 1'b1;
-        sum_load = 1'b1;
-        sum_exact = 1'b1;
-    end
-    6'd20, 6'd25, 6'd28: begin
-        sum_enable = 1'b1;
-        sum_load = 1'b1;
-        sum_negate = 1'b1;
-    end
-    6'd23, 6'd26, 6'd29: begin
-        sum_enable = 1'b1;
-        sum_negate = 1'b1;
-        sum_exact = 1'b1;
-    end
-    6'd24, 6'd27, 6'd30: begin
-        sum_enable = 1'b1;
-        sum_negate = 1'b1;
-        sum_low = 1'b1;
-    end
-    default: begin
-    end
-    endcase
 end
+
+wire        [33:0] high_addend = sum_negate ? ~high_term : high_term;
+wire        [33:0] low_addend = sum_negate ? ~low_term : low_term;
+wire        [33:0] sum_base = sum_load ? 34'd0 : force_sum;
+wire        [33:0] force_plain;
+wire        [33:0] force_plus_one;
+wire        [33:0] force_plus_two;
+wire               first_carry = sum_negate ^ low_carry;
+wire               second_carry = sum_negate ^ round_up;
+
+// The two carries come late from the low partial bits, so the three possible sums are formed in
+// parallel from the early operands and the carries only select one of them.
+pair_sum #(
+    .WIDTH (34)
+) force_plain_sum (
+    .a       (sum_base),
+    .b       (high_addend),
+    .c       (low_addend),
+    .carry_a (1'b0),
+    .carry_b (1'b0),
+    .sum     (force_plain)
+);
+
+pair_sum #(
+    .WIDTH (34)
+) force_one_sum (
+    .a       (sum_base),
+    .b       (high_addend),
+    .c       (low_addend),
+    .carry_a (1'b1),
+    .carry_b (1'b0),
+    .sum     (force_plus_one)
+);
+
+pair_sum #(
+    .WIDTH (34)
+) force_two_sum (
+    .a       (sum_base),
+    .b       (high_addend),
+    .c       (low_addend),
+    .carry_a (1'b1),
+    .carry_b (1'b1),
+    .sum     (force_plus_two)
+);
+
+wire        [33:0] force_next = (first_carry & second_carry) ? force_plus_two :
+                                (first_carry | second_carry) ? force_plus_one : force_plain;
 
 always @(posedge clk) begin
     if (sum_enable)
-        force_sum <= sum_base + addend + sum_carry;
+        force_sum <= force_next;
     if (sum_exact)
-        high_parity <= force_product[0];
+        high_parity <= force_low[0];
 end
 
 // FORCE SATURATE

@@ -14,6 +14,3 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# ABC's area script maps for delay here: the default left the 16x16 lane multiply and the
-# pair-unit multipliers 126 ps short at placement, at the cost of about 28% more cells.
-export ABC_AREA = 1
