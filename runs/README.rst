@@ -99,3 +99,14 @@ hold figures are blank because no run has reached those stages yet.
      - 51,116 + 16 tiles
      - 279,502 (die)
      - `top-2-larger-tile.rst`
+   * - tile-6
+     - desc_tile
+     - detailed placement
+     - -47.4
+     - -516
+     - 
+     - 
+     - 
+     - 63,174
+     - 8,634
+     - `tile-6-pair-pipelining.rst`
