@@ -110,3 +110,14 @@ hold figures are blank because no run has reached those stages yet.
      - 63,174
      - 8,634
      - `tile-6-pair-pipelining.rst`
+   * - tile-7
+     - desc_tile
+     - detailed placement
+     - +3.5
+     - 0
+     - +11.8 (ideal clocks)
+     - 
+     - 
+     - 64,234
+     - 8,755
+     - `tile-7-adopted.rst`
