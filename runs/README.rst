@@ -121,3 +121,14 @@ hold figures are blank because no run has reached those stages yet.
      - 64,234
      - 8,755
      - `tile-7-adopted.rst`
+   * - top-3
+     - shehnai_desc
+     - detailed placement
+     - -197.7 (func)
+     - -5,700
+     - 
+     - 
+     - 
+     - 46,904 + 16 tiles
+     - 236,182 (die)
+     - `top-3-channel-stages.rst`
