@@ -470,7 +470,10 @@ Each access is one four-phase handshake in the ``reg_clk`` domain:
 ``reg_addr`` is a word address. Every access is acknowledged, including
 those to unused addresses and writes that are dropped. Counted from the
 ``reg_clk`` edge that first samples a new ``reg_req`` level, ``reg_ack``
-changes after edge 3 and the master sees it at edge 4. A synchronizer that
+falls after edge 3 and rises after edge 3 or 4, and the master sees it one
+edge later. The rise takes the later edge for about a third of the phases of
+``clk`` against ``reg_clk``, because the ``clk`` half needs 5 ``clk`` edges
+to register the read word and raise its acknowledge. A synchronizer that
 resolves late adds one edge.
 
 A read returns the register as it was in the ``clk`` cycle before the access
@@ -563,7 +566,9 @@ Access rules
   progress, which ``STATUS[2]`` shows.
 * A write to ``RC2``, ``RIN``, ``INVW`` or a weight while the engine is not
   stopped is acknowledged and dropped, and sets ``STATUS[1]``. The bit stays
-  set until a write of 1 to it or ``rst_n``.
+  set until a write of 1 to it or ``rst_n``. Writes are taken from the
+  ``clk`` cycle after ``STATUS[2]`` rises, so a write that reaches the
+  store in the cycle in which a batch ends is dropped.
 * ``CTRL`` can be written at any time. Setting enable while stopped starts a
   batch in the next ``clk`` cycle, which first sends the constants and the
   layer-1 weights to the tiles. Clearing enable takes effect at the end of

@@ -873,9 +873,10 @@ All crossings are inside ``reg_port`` or are reset synchronizers:
      - ``clk`` and ``reg_clk``
      - two-flop reset synchronizers, four in all
 
-The read hold register is loaded in ``clk`` in the same cycle as the
-acknowledge level, from one snapshot of the register, so a read returns one
-consistent word. ``reg_rdata`` comes from a ``reg_clk`` register and is
+The weight store registers the read word at the access edge, and the read
+hold register takes it one ``clk`` cycle later, in the same cycle as the
+acknowledge level. A read therefore returns one consistent snapshot of the
+register. ``reg_rdata`` comes from a ``reg_clk`` register and is
 timed on ``reg_clk``.
 
 Reset synchronization

@@ -32,6 +32,7 @@ reg [15:0] cap_addr;
 reg [31:0] cap_wdata;
 reg [31:0] rdata_hold;
 reg        started;
+reg        read_valid;
 reg        ack_level;
 reg [31:0] read_hold;
 
@@ -91,29 +92,31 @@ wire access_start = req_sync && !started;
 
 always @(posedge clk) begin
     if (!core_run) begin
-        started   <= 1'b0;
-        acc_valid <= 1'b0;
-        ack_level <= 1'b0;
+        started    <= 1'b0;
+        acc_valid  <= 1'b0;
+        read_valid <= 1'b0;
+        ack_level  <= 1'b0;
     end else begin
-        started   <= req_sync && (started || access_start);
-        acc_valid <= access_start;
+        started    <= req_sync && (started || access_start);
+        acc_valid  <= access_start;
+        read_valid <= acc_valid;
         if (!req_sync) begin
             ack_level <= 1'b0;
-        end else if (acc_valid) begin
+        end else if (read_valid) begin
             ack_level <= 1'b1;
         end
     end
 end
 
-// The read word is loaded at the edge that raises the acknowledge level, two reg_clk
-// edges before the request half copies it.
+// The store registers the read word at the access edge, and read_hold takes it one edge
+// later with the acknowledge level, two reg_clk edges before the request half copies it.
 always @(posedge clk) begin
     if (access_start) begin
         acc_write <= cap_write;
         acc_addr  <= cap_addr;
         acc_wdata <= cap_wdata;
     end
-    if (acc_valid) begin
+    if (read_valid) begin
         read_hold <= acc_rdata;
     end
 end

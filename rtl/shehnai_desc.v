@@ -97,6 +97,11 @@ wire [128*GROUPS-1:0] group_data;
 wire [63:0]   tile_scan_out;
 
 reg           core_reset_n;
+reg           store_reset_n;
+reg           sequencer_reset_n;
+reg           broadcast_reset_n;
+reg           load_reset_n;
+reg           merge_reset_n;
 reg           tile_rst_n;
 reg  [2:0]    open_pipe;
 
@@ -126,9 +131,20 @@ reset_sync u_reg_core_reset (
 );
 
 // RESET RELEASE
+// Each hub unit gets its own copy of the logic reset, so that no single flop drives the
+// whole hub. The copies are kept, or synthesis merges them back into one.
+(* keep *)
 always @(posedge clk) begin
-    core_reset_n <= core_sync_n;
-    tile_rst_n   <= core_reset_n;
+    core_reset_n      <= core_sync_n;
+    store_reset_n     <= core_sync_n;
+    sequencer_reset_n <= core_sync_n;
+    broadcast_reset_n <= core_sync_n;
+    load_reset_n      <= core_sync_n;
+    merge_reset_n     <= core_sync_n;
+end
+
+always @(posedge clk) begin
+    tile_rst_n <= core_reset_n;
 end
 
 always @(posedge clk) begin
@@ -167,7 +183,7 @@ reg_port u_reg_port (
 // STORE AND SEQUENCER
 weight_store u_weight_store (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (store_reset_n),
     .acc_valid   (acc_valid),
     .acc_write   (acc_write),
     .acc_addr    (acc_addr),
@@ -188,7 +204,7 @@ sequencer #(
     .FORCE_ENTRIES ((1 << FORCE_ADDR_BITS) + 1)
 ) u_sequencer (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (sequencer_reset_n),
     .enable       (enable),
     .busy         (busy),
     .batch_start  (batch_start),
@@ -211,7 +227,7 @@ sequencer #(
 // BROADCAST
 bcast u_bcast (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (broadcast_reset_n),
     .issue_sched (issue_sched),
     .issue_stall (issue_stall),
     .issue_read  (issue_read),
@@ -228,7 +244,7 @@ bcast u_bcast (
 // LOADS
 load_dist u_load_dist (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (load_reset_n),
     .port_open    (port_open),
     .nbr_valid    (nbr_valid),
     .nbr_ready    (nbr_ready),
@@ -254,7 +270,7 @@ result_merge #(
     .FORCE_ADDR_BITS (FORCE_ADDR_BITS)
 ) u_result_merge (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (merge_reset_n),
     .port_open   (port_open),
     .group_valid (group_valid),
     .group_data  (group_data),

@@ -37,7 +37,8 @@ always @(posedge clk) begin
     if (head_free) begin
         head_data <= skid_valid ? skid_data : in_data;
     end
-    if (in_take) begin
+    // Loaded whenever the skid is empty, to keep the port's valid off the data enables.
+    if (in_room) begin
         skid_data <= in_data;
     end
 end

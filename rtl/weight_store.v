@@ -7,7 +7,7 @@ module weight_store (
     input  wire        acc_write,
     input  wire [15:0] acc_addr,
     input  wire [31:0] acc_wdata,
-    output reg  [31:0] acc_rdata,
+    output reg  [31:0] acc_rdata,   // registered at the access edge
 
     input  wire        busy,
     input  wire        batch_done,
@@ -34,6 +34,8 @@ reg [15:0] rin;
 reg [15:0] invw;
 reg        dropped;
 reg [15:0] batches;
+reg        write_open;
+reg [31:0] read_word;
 
 integer lane;
 
@@ -42,8 +44,15 @@ wire is_weight     = (acc_addr[15:8] == 8'h01) && (acc_addr[7:0] < WEIGHTS);
 wire is_constant   = (acc_addr == ADDR_RC2) || (acc_addr == ADDR_RIN) || (acc_addr == ADDR_INVW);
 wire write_access  = acc_valid && acc_write;
 wire guarded_write = write_access && (is_weight || is_constant);
-wire store_write   = guarded_write && stopped;
-wire drop_write    = guarded_write && !stopped;
+wire store_write   = guarded_write && write_open;
+wire drop_write    = guarded_write && !write_open;
+
+// Write permission follows stopped one cycle late, to keep the sequencer state off the
+// 160 write enables. Setting enable takes an access of its own, so only a write in the
+// cycle a batch ends sees the difference, and it is dropped.
+always @(posedge clk) begin
+    write_open <= stopped;
+end
 
 // CONTROL AND STATUS
 always @(posedge clk) begin
@@ -84,18 +93,24 @@ end
 
 // REGISTER READ
 always @(*) begin
-    acc_rdata = 32'd0;
+    read_word = 32'd0;
     if (is_weight) begin
-        acc_rdata = {{20{weight[acc_addr[7:0]][11]}}, weight[acc_addr[7:0]]};
+        read_word = {{20{weight[acc_addr[7:0]][11]}}, weight[acc_addr[7:0]]};
     end else begin
         case (acc_addr)
-            ADDR_CTRL:   acc_rdata = {31'd0, enable};
-            ADDR_STATUS: acc_rdata = {batches, 13'd0, stopped, dropped, busy};
-            ADDR_RC2:    acc_rdata = rc2;
-            ADDR_RIN:    acc_rdata = {16'd0, rin};
-            ADDR_INVW:   acc_rdata = {16'd0, invw};
-            default:     acc_rdata = 32'd0;
+            ADDR_CTRL:   read_word = {31'd0, enable};
+            ADDR_STATUS: read_word = {batches, 13'd0, stopped, dropped, busy};
+            ADDR_RC2:    read_word = rc2;
+            ADDR_RIN:    read_word = {16'd0, rin};
+            ADDR_INVW:   read_word = {16'd0, invw};
+            default:     read_word = 32'd0;
         endcase
+    end
+end
+
+always @(posedge clk) begin
+    if (acc_valid) begin
+        acc_rdata <= read_word;
     end
 end
 

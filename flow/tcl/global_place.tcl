@@ -35,7 +35,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 source flow/tcl/scan_stitch.tcl
 
 # PORT BUFFERS
+# Each port buffer is moved onto its pin, so that the long wire lies inside the die, where
+# repair adds repeaters. Left where buffer_ports put it, the nbr_ready buffer drove the whole
+# way to its pin alone (290 ps).
 buffer_ports
+set core [[ord::get_db_block] getCoreArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+}
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
 # The placer's own design repair is kept, so it also buffers scan_en, resets and the broadcast nets.

@@ -148,6 +148,39 @@ proc port_net {name} {
   return $bterm
 }
 
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Columns nearest the pin first, walked down and up in turn, the first from the pin's side
+proc column_order {members pin width} {
+  lassign $pin pin_x pin_y
+  set columns [dict create]
+  foreach member $members {
+    dict lappend columns [expr {int([lindex $member 0] / $width)}] $member
+  }
+  set keys {}
+  foreach column [dict keys $columns] {
+    lappend keys [list [expr {abs(($column + 0.5) * $width - $pin_x)}] $column]
+  }
+  set ordered {}
+  set flip -1
+  foreach key [lsort -real -index 0 $keys] {
+    set column_members [lsort -real -index 1 [dict get $columns [lindex $key 1]]]
+    if {$flip < 0} {
+      set middle [expr {([lindex $column_members 0 1] + [lindex $column_members end 1]) / 2.0}]
+      set flip [expr {$pin_y > $middle}]
+    }
+    if {$flip} {
+      set column_members [lreverse $column_members]
+    }
+    lappend ordered {*}$column_members
+    set flip [expr {!$flip}]
+  }
+  return $ordered
+}
+
 set chain 0
 set stitched 0
 foreach {clock count} $scan_chains {
@@ -163,24 +196,18 @@ foreach {clock count} $scan_chains {
   set members [lsort -real -index 1 $members]
   set per_chain [expr {int(ceil([llength $members] / double($count)))}]
   for {set c 0} {$c < $count} {incr c} {
-    # Serpentine order inside the chain's band of rows
-    set band [lrange $members [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
-    set rows [dict create]
-    foreach member $band {
-      dict lappend rows [expr {int([lindex $member 1] / $scan_row_height)}] $member
-    }
-    set ordered {}
-    set flip 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set row_members [lsort -real -index 0 [dict get $rows $row]]
-      if {$flip} {
-        set row_members [lreverse $row_members]
-      }
-      lappend ordered {*}$row_members
-      set flip [expr {!$flip}]
-    }
-
     set scan_in [port_net "scan_in\[$chain\]"]
+    set scan_out [port_net "scan_out\[$chain\]"]
+
+    # Out through the lower half of the band and back through the upper half, so that both
+    # ends of the chain lie next to its ports. Chain ends far from the ports missed the port
+    # budgets in func mode.
+    set band [lrange $members [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [column_order [lrange $band 0 [expr {$half - 1}]] [pin_location $scan_in] $scan_row_height]
+    set inward [column_order [lrange $band $half end] [pin_location $scan_out] $scan_row_height]
+    set ordered [concat $outward [lreverse $inward]]
+
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in_$chain"]
@@ -196,7 +223,6 @@ foreach {clock count} $scan_chains {
       }
     }
 
-    set scan_out [port_net "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
