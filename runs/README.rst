@@ -132,3 +132,14 @@ hold figures are blank because no run has reached those stages yet.
      - 46,904 + 16 tiles
      - 236,182 (die)
      - `top-3-channel-stages.rst`
+   * - tile-8
+     - desc_tile
+     - detailed placement
+     - -9.1
+     - -33.5
+     - +11.8 (ideal clocks)
+     - 
+     - 
+     - 64,439
+     - 8,776
+     - `tile-8-new-stitch.rst`
