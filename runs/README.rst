@@ -143,3 +143,14 @@ hold figures are blank because no run has reached those stages yet.
      - 64,439
      - 8,776
      - `tile-8-new-stitch.rst`
+   * - top-4
+     - shehnai_desc
+     - detailed placement
+     - -123.0 (func)
+     - -1,314
+     - 
+     - 
+     - 
+     - 47,246 + 16 tiles
+     - 236,191 (die)
+     - `top-4-hub-paths.rst`

@@ -8,24 +8,26 @@ running the 1-8-16 tanh embedding net, piecewise-linear tanh, 64-entry saturatin
 under a top (`shehnai_desc`) that holds the weights, runs the lockstep schedule, distributes
 neighbor entries and gradients, and merges the results.
 
-![Top placement, first run](runs/top-1-placement.png)
+![Top placement (run top-4): sixteen tiles in the L, the notch at the upper right](runs/top-4-placement.png)
 
 **Status: not signed off.** Both levels are placed at full size. The tile meets the placed timing
-target; the top does not yet. Routing, GDS and the sign-off runs of the layout have not been made.
+target; the top misses it by 79 ps. Clock trees, routing, GDS and the sign-off runs of the layout
+have not been made, so RTL freeze has not been declared.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | tile placed WNS TILE_WNS | TILE_RUN |
-| | | top placed WNS -1,497 ps (TNS -848 ns) | top-1, d6bc31d |
-| tile cells | about 26,000 (sign-off size bar 78,000) | TILE_CELLS synthesized | TILE_RUN |
-| top cells of its own | about 14,000 (size bar 42,000) | 38,352 synthesized | top-1 |
+| clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
+| | | top placed func WNS -123.0 ps, TNS -1.31 ns | top-4, 27b2008 |
+| tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
+| top cells of its own | about 14,000 (size bar 42,000) | 41,005 synthesized | top-4 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
 | cycles per atom x lanes | at most 2,688 | 335.25 x 8 = 2,682 | testbench workload run |
 | throughput schedule | c1 + c2 per slot | 25 + 53 | `tools/gen_schedule.py` |
-| tile outline | 60% utilization, channels at most 12 um | TILE_OUTLINE | TILE_RUN |
-| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | not run (the closed tile is about 37% SLVT) | |
+| all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
+| tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
+| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | not run (no routed database yet) | |
 | static IR drop | 0.5% tile, 2.5% top | not run | |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest open | `signoff/pending` |
 
@@ -59,7 +61,8 @@ It runs `signoff run --only lock,design,bench,mutants` at both levels, the tile 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-It takes about CI_MINUTES minutes on this machine, mostly the mutants and the two placements.
+A clean clone took about 66 minutes on this machine (4 flow threads), mostly the two placements,
+with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `abstract-tile`, `synth-top`, `place-top`,
 `check-floorplan`. Stages rerun only when the content of their inputs changes. `make signoff`,
@@ -67,15 +70,14 @@ the hand-off views and the later stages (clock tree, routing, GDS) do not exist 
 
 ## Open items
 
-- The top misses timing at placement by about 1.5 ns: the broadcast, load and select paths from the
-  hub to the far tiles and the result merge need a channel register on every tile's path.
-- The tile is more than twice its planned size (runs/tile-1-first-placement.rst), and with the delay
-  mapping that closes its timing the synthesized cell count is TILE_CELLS against the size bar of
-  78,000.
+- The top misses its placed timing target by 79 ps (56 endpoints, mostly the register read inside the
+  weight store); runs/top-4-hub-paths.rst lists them and the fixes not yet tried.
+- The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
+  count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
   support eight lanes only, so that trial was not run.
 - Paths from the free `scan_en` into scan-enable pins appear in the flow's placement reports. No
   sign-off mode times them at 888 ps.
-- Nine mutants survive at the two levels; runs/bench-mutants.rst gives the reason for each.
+- Eight mutants survive at the two levels; runs/bench-mutants.rst gives the reason for each.
 - RTL freeze has not been declared, so coverage is not yet in CI.
 - Every check that needs a routed database is listed in `signoff/pending` with its reason.
