@@ -131,8 +131,8 @@ ci:
 	  if "$$@" < /dev/null; then passed=$$((passed + 1)); echo "--- passed"; \
 	  else failed=$$((failed + 1)); echo "--- FAILED"; fi; \
 	}; \
-	signoff run signoff/desc_tile.toml --only lock,design,bench,mutants > $(BUILD)/ci/tile_function.log 2>&1 < /dev/null & tile_function=$$!; \
-	signoff run signoff/shehnai_desc.toml --only lock,design,bench,mutants > $(BUILD)/ci/top_function.log 2>&1 < /dev/null & top_function=$$!; \
+	signoff run signoff/desc_tile.toml --only lock,design,bench,coverage,mutants > $(BUILD)/ci/tile_function.log 2>&1 < /dev/null & tile_function=$$!; \
+	signoff run signoff/shehnai_desc.toml --only lock,design,bench,coverage,mutants > $(BUILD)/ci/top_function.log 2>&1 < /dev/null & top_function=$$!; \
 	step "tile through placement" $(MAKE) --no-print-directory place-tile; \
 	step "signoff tile early" signoff run signoff/desc_tile.toml --early $(TILE)/3_2_detail_place.odb; \
 	step "top synthesis" $(MAKE) --no-print-directory synth-top; \
@@ -141,8 +141,8 @@ ci:
 	step "floorplan check" $(MAKE) --no-print-directory check-floorplan; \
 	step "floorplan check on bad settings" $(MAKE) --no-print-directory check-floorplan-bad; \
 	step "model self-test" python3 model/test_model.py; \
-	step "signoff tile lock, design, bench, mutants" wait $$tile_function; cat $(BUILD)/ci/tile_function.log; \
-	step "signoff top lock, design, bench, mutants" wait $$top_function; cat $(BUILD)/ci/top_function.log; \
+	step "signoff tile lock, design, bench, coverage, mutants" wait $$tile_function; cat $(BUILD)/ci/tile_function.log; \
+	step "signoff top lock, design, bench, coverage, mutants" wait $$top_function; cat $(BUILD)/ci/top_function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -86,3 +86,37 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift mode the reset synchronizers are links of the scan chains and carry scan data"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mac_array"
+text = ["gz1 <= p > 20'sd32767"]
+reason = "gz1 is rhe(gh*d1, 12) with gh in s16 and a tanh derivative d1 of at most 4072 (8 times the first table step, 509), so p stays within -32576 to 32575 and neither clamp can act."
+
+[[coverage.exclude]]
+module = "mac_array"
+text = ["gz2 <= p > 20'sd32767"]
+reason = "gz2 is rhe(gG*d2, 12) with gG in s16 and a tanh derivative d2 of at most 4072, so p stays within -32576 to 32575 and neither clamp can act."
+
+[[coverage.exclude]]
+module = "pair_unit"
+text = ["else if (back_rounded > 23'sd4096)"]
+reason = "This is the upper clamp of sw (back step 8). The factor -40960 + 15*u - 6*u2 is at most -4096 for every u from 0 to 4096 and u3 is never negative, so 4096 plus the rounded product never exceeds 4096."
+
+[[coverage.exclude]]
+module = "pair_unit"
+text = ["else if (back_rounded < -23'sd32768)"]
+reason = "This is the lower clamp of s, q and R1 to R3 (back steps 11 to 19). s and q are products of values that are never negative. With sw <= 4096 and |dk| <= sqrt(r2), |rhe(q*dk, 11)| is at most 11,584 over every r2, with the peak near r = 0.35 Å."
+
+[[coverage.exclude]]
+module = "sched_tile_rom"
+text = ["default: word = 32'h0;"]
+reason = "The sequencer sends phases 0 to 24 with RUN1 and 0 to 52 with RUN2, and every other op carries an argument of at most 7 with pass2 clear, so no word addresses codes 25 to 63 or 117 to 127."
+
+# The default arm of the sequencer's state case is never entered, but it stays counted
+# because an exclusion by its text would also drop the issued-word default, which is reached.
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["end else if (mask != 5'd0) begin"]
+reason = "In a running pass the mask holds the stage-valid bits of the slots in flight. Every period up to 63 sets bit 0 for its new slot, and both passes end in period 66, where slot 63 still holds bit 3, so the mask is never zero in PASS1 or PASS2."

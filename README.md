@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the tile through placement
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through placement
 (the placement stage stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
@@ -79,5 +79,5 @@ the hand-off views and the later stages (clock tree, routing, GDS) do not exist 
 - Paths from the free `scan_en` into scan-enable pins appear in the flow's placement reports. No
   sign-off mode times them at 888 ps.
 - Eight mutants survive at the two levels; runs/bench-mutants.rst gives the reason for each.
-- RTL freeze has not been declared, so coverage is not yet in CI.
+- Coverage runs in CI at both levels (runs/bench-coverage.rst); one unreachable default arm in the sequencer stays counted.
 - Every check that needs a routed database is listed in `signoff/pending` with its reason.
