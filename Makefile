@@ -53,6 +53,8 @@ endef
 .PHONY: synth-tile floorplan-tile place-tile abstract-tile
 .PHONY: synth-top floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-bad ci clean
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+.PHONY: placed-views flat-timing flat-timing-placed flat-timing-bad vt-report vt-report-bad
 
 # TILE
 
@@ -122,6 +124,128 @@ check-floorplan-bad: place-tile
 	fi
 	@grep -E "^FAIL (routing_layers|utilization_setting|pin_layer_setting|chain_setting)" $(TILE)/logs/check_floorplan_bad.log
 	@echo "check_floorplan rejected the bad settings file"
+
+# FLAT TIMING
+# The whole hierarchy is timed in sta from both levels' netlists and parasitics, one session for each
+# mode and corner, so that paths across the tile pins see the tile's own clock insertion.
+# make -j4 flat-timing NUM_CORES=1 runs the four sessions side by side (about 7 GB each).
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_CLOCKS ?= propagated
+FLAT_REPORTS ?= $(TOP)/reports
+TILE_NETLIST ?= $(TILE)/6_final.v
+TOP_NETLIST ?= $(TOP)/6_final.v
+TILE_SPEF ?= $(TILE)/6_final_$(1).spef
+TOP_SPEF ?= $(TOP)/6_final_$(1).spef
+FLAT_TIMING = MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) REPORT_DIR=$(FLAT_REPORTS) \
+	TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	TILE_SPEF=$(call TILE_SPEF,$(2)) TOP_SPEF=$(call TOP_SPEF,$(2)) \
+	sta -no_init -no_splash -threads $(NUM_CORES) -exit tools/flat_timing.tcl
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+
+flat-%:
+	@mkdir -p $(TOP)/logs
+	@log=$(TOP)/logs/flat_$*.log; \
+	if $(call FLAT_TIMING,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $$log 2>&1; then \
+	  grep -E "^(flat |flat_timing:)" $$log; \
+	else \
+	  grep -E "^(FAIL|Error|flat |flat_timing:)" $$log; exit 1; \
+	fi
+
+# Until both levels are routed, the placed databases give the netlists, and placement estimates stand
+# in for the parasitics. Their clocks are ideal, since neither level has a tree yet.
+placed-views: place-tile place-top
+	$(call stage,$(TILE)/3_2_detail_place.v,$(TILE)/3_2_detail_place.odb tools/write_placed_views.tcl flow/tcl/read_kit.tcl,\
+	  BUILD_DIR=$(TILE) $(OPENROAD) tools/write_placed_views.tcl,5_placed_views)
+	$(call stage,$(TOP)/3_2_detail_place.v,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) tools/write_placed_views.tcl flow/tcl/read_kit.tcl,\
+	  TILE_VIEWS=$(TILE) BUILD_DIR=$(TOP) $(OPENROAD) tools/write_placed_views.tcl,5_placed_views)
+
+PLACED_VIEWS = TILE_NETLIST=$(TILE)/3_2_detail_place.v TOP_NETLIST=$(TOP)/3_2_detail_place.v \
+	TILE_SPEF='$(TILE)/3_2_detail_place.spef' TOP_SPEF='$(TOP)/3_2_detail_place.spef' FLAT_CLOCKS=ideal
+
+flat-timing-placed: placed-views
+	$(MAKE) --no-print-directory flat-timing $(PLACED_VIEWS) FLAT_REPORTS=$(TOP)/reports/placed
+
+# Flat timing must stop on a missing netlist, a netlist that does not link, a tile copy without
+# parasitics and an output without a delay. Each case runs on the placed views.
+FLAT_BAD := $(TOP)/flat_bad
+flat-timing-bad: placed-views
+	@mkdir -p $(FLAT_BAD)
+	@sed '/^\*D_NET/,$$d' $(TILE)/3_2_detail_place.spef > $(FLAT_BAD)/tile_header_only.spef
+	@grep -v "force_valid force_data" flow/sdc/shehnai_desc_func.sdc > $(FLAT_BAD)/func_without_force_delays.sdc
+	@bad() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  if env "$$@" MODE=func CORNER=SS CLOCKS=ideal REPORT_DIR=$(FLAT_BAD) \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit tools/flat_timing.tcl > $(FLAT_BAD)/$$name.log 2>&1; then \
+	    echo "flat timing passed with $$name"; return 1; \
+	  fi; \
+	  grep -E "^FAIL $$expected" $(FLAT_BAD)/$$name.log || { echo "flat timing failed with $$name, but not on $$expected"; return 1; }; \
+	}; \
+	set -e; \
+	bad missing_tile_netlist "tile netlist" $(PLACED_VIEWS) TILE_NETLIST=$(TILE)/missing.v; \
+	bad unlinked_tile "link" $(PLACED_VIEWS) TILE_NETLIST=$(TOP)/3_2_detail_place.v; \
+	bad copy_without_parasitics "parasitics" $(PLACED_VIEWS) TILE_SPEF_BY_COPY="u_tile7 $(FLAT_BAD)/tile_header_only.spef"; \
+	bad unconstrained_outputs "constrained" $(PLACED_VIEWS) SDC=$(FLAT_BAD)/func_without_force_delays.sdc; \
+	echo "flat timing rejected every bad input"
+
+# UTILIZATION AND VT MIX
+# Cells by Vt flavour, utilization against the floorplan and TT leakage of each level's database.
+VT_STAGE ?= 6_final
+VT_REPORT := $(OPENROAD) tools/vt_report.tcl
+
+vt-report:
+	LEVEL=desc_tile ODB=$(TILE)/$(VT_STAGE).odb $(VT_REPORT)
+	LEVEL=shehnai_desc TILE_VIEWS=$(TILE) ODB=$(TOP)/$(VT_STAGE).odb $(VT_REPORT)
+
+# The report must fail on a missing or unreadable database, a macro without Liberty and a utilization outside its band.
+vt-report-bad: place-tile place-top
+	@mkdir -p $(TOP)/vt_bad
+	@bad() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  if env "$$@" $(VT_REPORT) > $(TOP)/vt_bad/$$name.log 2>&1; then \
+	    echo "vt_report passed with $$name"; return 1; \
+	  fi; \
+	  grep -E "^FAIL $$expected" $(TOP)/vt_bad/$$name.log || { echo "vt_report failed with $$name, but not on $$expected"; return 1; }; \
+	}; \
+	set -e; \
+	bad missing_database "inputs" LEVEL=desc_tile ODB=$(TILE)/missing.odb; \
+	bad unreadable_database "inputs" LEVEL=desc_tile ODB=$(TILE)/synth.v; \
+	bad macro_without_liberty "liberty" LEVEL=shehnai_desc ODB=$(TOP)/3_2_detail_place.odb; \
+	bad utilization_band "utilization" LEVEL=desc_tile ODB=$(TILE)/3_2_detail_place.odb SETTINGS=tests/cases/vt_report_bad/desc_tile_settings.tcl; \
+	echo "vt_report rejected every bad input"
+
+# SCAN SHIFT AND RESET STATE
+# Chains are traced and shifted on gate netlists written from the databases; the top's chains run through
+# all sixteen copies of the tile's netlist.
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= 6_final
+TILE_CHECK_NETLIST := $(CHECKS)/desc_tile.v
+TOP_CHECK_NETLIST := $(CHECKS)/shehnai_desc.v
+
+$(TILE_CHECK_NETLIST): $(TILE)/$(CHECK_STAGE).odb tools/write_netlist.tcl
+	@mkdir -p $(CHECKS)
+	ODB=$< NETLIST=$@ $(OPENROAD) tools/write_netlist.tcl > $(CHECKS)/write_tile_netlist.log
+
+$(TOP_CHECK_NETLIST): $(TOP)/$(CHECK_STAGE).odb tools/write_netlist.tcl
+	@mkdir -p $(CHECKS)
+	ODB=$< NETLIST=$@ $(OPENROAD) tools/write_netlist.tcl > $(CHECKS)/write_top_netlist.log
+
+check-scan: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	python3 -u tools/check_scan.py --level desc_tile --netlist $(TILE_CHECK_NETLIST) --work $(CHECKS)/scan_desc_tile --threads $(NUM_CORES)
+	python3 -u tools/check_scan.py --level shehnai_desc --netlist $(TOP_CHECK_NETLIST) --tile-netlist $(TILE_CHECK_NETLIST) --work $(CHECKS)/scan_shehnai_desc --threads $(NUM_CORES)
+
+# The scan check must fail on a chain with one link cut and two links swapped.
+check-scan-bad: $(TILE_CHECK_NETLIST)
+	python3 -u tools/check_scan.py --level desc_tile --netlist $(TILE_CHECK_NETLIST) --work $(CHECKS)/scan_desc_tile_bad --threads $(NUM_CORES) --bad
+
+check-xprop: $(TILE_CHECK_NETLIST)
+	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop
+	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop_tile --tile-netlist $(TILE_CHECK_NETLIST)
+
+# The reset-state check must fail on an RTL copy with one control flop's reset removed.
+check-xprop-bad:
+	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop_bad --bad
 
 # Every step runs even after a failure, and the last line counts them.
 ci:
