@@ -873,11 +873,16 @@ All crossings are inside ``reg_port`` or are reset synchronizers:
      - ``clk`` and ``reg_clk``
      - two-flop reset synchronizers, four in all
 
-The weight store registers the read word at the access edge, and the read
-hold register takes it one ``clk`` cycle later, in the same cycle as the
-acknowledge level. A read therefore returns one consistent snapshot of the
-register. ``reg_rdata`` comes from a ``reg_clk`` register and is
-timed on ``reg_clk``.
+The captured address enters ``clk`` decoded. At the edge before the access
+edge the weight store loads one-hot selects from it: one for each of the
+twenty weight rows, one for each of the eight weights in a row, and one for
+each other register. The read word is an AND-OR of the registers under
+these selects, so no select net fans out over the whole weight array. The
+store registers the read word at the access edge, and the read hold register
+takes it one ``clk`` cycle later, in the same cycle as the acknowledge
+level. A read therefore returns one consistent snapshot of the register.
+``reg_rdata`` comes from a ``reg_clk`` register and is timed on
+``reg_clk``.
 
 Reset synchronization
 ---------------------
@@ -1089,6 +1094,13 @@ hub with the top logic.
      - T4
      - T5
 
+The weight store's flops are held in the west part of the hub (x = 2P to
+2.5P, y = 1.2P to 1.8P) through global placement, beside the broadcast
+register and the channel stages that it feeds. Left free, they are pulled
+along the channel toward the register port pins by the write data and the
+access selects, and the store's read and write paths then cross that
+channel twice in one cycle.
+
 Placement grid
 --------------
 
@@ -1229,6 +1241,13 @@ Pins
      - notch, lower edge, at the elbow
    * - tile pins
      - tile east edge, on M4 and M6
+
+The west pins enter in the channels between tile rows: the register port at
+y = P, the neighbor feed at y = 2P and the scan pins at y = 3P. The feed
+sits level with the hub's upper edge, and so with the core reset
+synchronizer beside the ``rst_n`` pin. ``nbr_ready`` is gated straight from
+that synchronizer's output and must cross the die in the 461 ps that its
+budget leaves, so its wire runs straight west.
 
 Pins on the vertical edges (west and the notch's left edge) are on M4 and
 M6, and pins on the horizontal edges (south and the notch's lower edge) are

@@ -13,9 +13,10 @@ module reg_port (
     input  wire        clk,
     input  wire        core_reset_n,     // rst_n logic reset in clk
     input  wire        core_reg_sync_n,  // reg_rst_n in clk
+    output wire        acc_load,         // an access is taken at this edge
+    output wire [15:0] acc_addr,         // held from the request, qualified by acc_load
     output reg         acc_valid,
     output reg         acc_write,
-    output reg  [15:0] acc_addr,
     output reg  [31:0] acc_wdata,
     input  wire [31:0] acc_rdata
 );
@@ -108,12 +109,16 @@ always @(posedge clk) begin
     end
 end
 
-// The store registers the read word at the access edge, and read_hold takes it one edge
-// later with the acknowledge level, two reg_clk edges before the request half copies it.
+// The store decodes the captured address as the access is taken, so the address crosses
+// only into its select flops. It registers the read word at the access edge, and read_hold
+// takes it one edge later with the acknowledge level, two reg_clk edges before the request
+// half copies it.
+assign acc_load = access_start;
+assign acc_addr = cap_addr;
+
 always @(posedge clk) begin
     if (access_start) begin
         acc_write <= cap_write;
-        acc_addr  <= cap_addr;
         acc_wdata <= cap_wdata;
     end
     if (read_valid) begin

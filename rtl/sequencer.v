@@ -21,7 +21,7 @@ module sequencer #(
     output reg  [15:0] issue_sched,   // cycle -1 of the broadcast
     output reg         issue_stall,
     output reg         issue_const,
-    output reg  [4:0]  issue_row,
+    output reg  [19:0] issue_row,     // one-hot
     output reg  [3:0]  issue_bias,
     output reg         issue_read,
     output reg  [3:0]  issue_tile
@@ -85,6 +85,8 @@ reg [3:0] read_tile;
 
 wire [4:0] rom_row;
 wire [3:0] rom_bias;
+
+integer row;
 
 // SCHEDULE ROM
 sched_weight_rom u_weight_rom (
@@ -259,8 +261,11 @@ always @(posedge clk) begin
     end
 end
 
+// The row goes out one-hot, so that each row select of the store's broadcast mux is a flop.
 always @(posedge clk) begin
-    issue_row  <= (state == SETUP) ? {4'd0, step[1]} : rom_row;
+    for (row = 0; row < 20; row = row + 1) begin
+        issue_row[row] <= (state == SETUP) ? ({4'd0, step[1]} == row[4:0]) : (rom_row == row[4:0]);
+    end
     issue_bias <= rom_bias;
     issue_tile <= drain_go ? step[6:3] : read_tile;
 end

@@ -44,6 +44,7 @@ wire          reg_sync_n;
 wire          reg_core_sync_n;
 wire          port_open;
 
+wire          acc_load;
 wire          acc_valid;
 wire          acc_write;
 wire [15:0]   acc_addr;
@@ -64,7 +65,7 @@ wire          force_taken;
 wire [15:0]   issue_sched;
 wire          issue_stall;
 wire          issue_const;
-wire [4:0]    issue_row;
+wire [19:0]   issue_row;
 wire [3:0]    issue_bias;
 wire          issue_read;
 wire [3:0]    issue_tile;
@@ -173,6 +174,7 @@ reg_port u_reg_port (
     .clk             (clk),
     .core_reset_n    (core_reset_n),
     .core_reg_sync_n (core_reg_sync_n),
+    .acc_load        (acc_load),
     .acc_valid       (acc_valid),
     .acc_write       (acc_write),
     .acc_addr        (acc_addr),
@@ -184,6 +186,7 @@ reg_port u_reg_port (
 weight_store u_weight_store (
     .clk         (clk),
     .rst_n       (store_reset_n),
+    .acc_load    (acc_load),
     .acc_valid   (acc_valid),
     .acc_write   (acc_write),
     .acc_addr    (acc_addr),

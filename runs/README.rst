@@ -154,3 +154,58 @@ hold figures are blank because no run has reached those stages yet.
      - 47,246 + 16 tiles
      - 236,191 (die)
      - `top-4-hub-paths.rst`
+   * - top-5
+     - shehnai_desc
+     - detailed placement
+     - -60.7 (func)
+     - -579
+     - 
+     - 
+     - 
+     - 43,045 + 16 tiles
+     - 236,127 (die)
+     - `top-5-one-hot-selects.rst`
+   * - top-6
+     - shehnai_desc
+     - detailed placement
+     - -101.8 (func)
+     - -208
+     - 
+     - 
+     - 
+     - 43,019 + 16 tiles
+     - 236,167 (die)
+     - `top-5-one-hot-selects.rst`
+   * - top-7
+     - shehnai_desc
+     - detailed placement
+     - -18.0 (func)
+     - -471
+     - 
+     - 
+     - 
+     - 42,017 + 16 tiles
+     - 235,824 (die)
+     - `top-7-held-store.rst`
+   * - top-8
+     - shehnai_desc
+     - detailed placement
+     - +1.4 (func)
+     - 0
+     - +11.6 (ideal clocks)
+     - 
+     - 
+     - 42,054 + 16 tiles
+     - 235,834 (die)
+     - `top-7-held-store.rst`
+   * - top-9
+     - shehnai_desc
+     - detailed placement
+     - +17.6 (func)
+     - 0
+     - +11.6 (ideal clocks)
+     - 
+     - 
+     - 42,057 + 16 tiles
+     - 235,834 (die)
+     - `top-9-repair-margin.rst`

@@ -32,6 +32,12 @@ set channel_stages {
 }
 set channel_stage_reach 40.0         ;# stretch of channel above and below the centre
 
+# HUB BLOCKS
+# unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement
+set hub_blocks {
+  u_weight_store {2.0 1.2 2.5 1.8}
+}
+
 # PINS
 set west_pins {nbr_valid nbr_ready nbr_data reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en test_mode scan_in scan_out}
 set south_pins {force_valid force_ready force_data}
@@ -54,11 +60,14 @@ set supply_pin_layer M9
 # SCAN
 set scan_chains {clk 8 reg_clk 1}    ;# clock port, chains
 set scan_row_height 8.64
+set scan_ends_at_pins 1              ;# chains start and end on the flops nearest their pins
+set block_chain_length 1920         ;# flops in each of the tile's chains, for balancing
 set asynchronous_inputs {rst_n reg_rst_n}
 
 # PLACEMENT
 set timing_driven_placement 0
 set max_wire_length 150
+set setup_repair_margin 20           ;# ps of setup slack that repair aims for
 set place_density 0.60
 set clock_period 888
 

@@ -66,10 +66,12 @@ if {$timing_driven_placement} {
   repair_design -max_wire_length $max_wire_length
 
   # Setup repair is judged on the functional paths, as sign-off's func mode sees them, so the
-  # test controls are held at 0 for it and set free again for the later stages.
+  # test controls are held at 0 for it and set free again for the later stages. Repair aims
+  # past zero slack, because the clock tree and routing still take slack that placement
+  # parasitics do not show.
   set test_controls [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_controls
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_repair_margin
   unset_case_analysis $test_controls
 }
 global_connect

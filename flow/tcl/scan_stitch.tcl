@@ -64,6 +64,7 @@ foreach inst $flops {
 # A first stage takes its D straight from a flop of another domain or from an asynchronous input.
 set next_stage [dict create]
 set later_stage [dict create]
+set first_stage [dict create]
 foreach inst $flops {
   lassign [source_of [$inst findITerm D]] kind source
   if {$kind eq "flop" && $domain($source) eq $domain($inst)} {
@@ -87,6 +88,7 @@ foreach inst $flops {
     dict set later_stage $stage 1
   }
   dict set later_stage $inst 1
+  dict set first_stage $inst 1
   lappend units [list $domain($inst) $stages]
 }
 foreach inst $flops {
@@ -181,6 +183,35 @@ proc column_order {members pin width} {
   return $ordered
 }
 
+# Single top flop nearest a pin, taken out of the members; synchronizer stages are never taken
+proc nearest_flop {members_name pin} {
+  upvar $members_name members
+  global first_stage
+  lassign $pin pin_x pin_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach member $members {
+    lassign $member x y unit
+    set elements [lindex $unit 1]
+    set element [lindex $elements 0]
+    if {[llength $elements] == 1 && [llength $element] == 1 && ![dict exists $first_stage $element]} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan stitch: no single flop left for a chain end"
+  }
+  set member [lindex $members $best]
+  set members [lreplace $members $best $best]
+  return $member
+}
+
 set chain 0
 set stitched 0
 foreach {clock count} $scan_chains {
@@ -193,8 +224,55 @@ foreach {clock count} $scan_chains {
   if {![llength $members]} {
     error "scan stitch: no scan flops on $clock"
   }
+
+  # Where the bands lie a tile row or more from the test pins, as at the top, each chain
+  # starts and ends on the single flops nearest its own pins. Band ends in the far channel
+  # stages missed the func port budgets by up to 45 ps.
+  if {![info exists scan_ends_at_pins]} {
+    set scan_ends_at_pins 0
+  }
+  set entries {}
+  set exits {}
+  if {$scan_ends_at_pins} {
+    for {set c 0} {$c < $count} {incr c} {
+      lappend entries [nearest_flop members [pin_location [port_net "scan_in\[[expr {$chain + $c}]\]"]]]
+      lappend exits [nearest_flop members [pin_location [port_net "scan_out\[[expr {$chain + $c}]\]"]]]
+    }
+  }
+
   set members [lsort -real -index 1 $members]
   set per_chain [expr {int(ceil([llength $members] / double($count)))}]
+  set bands {}
+  for {set c 0} {$c < $count} {incr c} {
+    lappend bands [lrange $members [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
+  }
+
+  # BANDS BY LENGTH
+  # A block's chain is one unit but holds block_chain_length flops, so at the top the bands are
+  # cut by flop count. Cut by units, three chains held 47,000 flops each and five about 1,000.
+  if {[info exists block_chain_length]} {
+    set total 0
+    foreach member $members {
+      foreach element [lindex $member 2 1] {
+        incr total [expr {[llength $element] == 2 ? $block_chain_length : 1}]
+      }
+    }
+    set bands {}
+    set band {}
+    set length 0
+    foreach member $members {
+      lappend band $member
+      foreach element [lindex $member 2 1] {
+        incr length [expr {[llength $element] == 2 ? $block_chain_length : 1}]
+      }
+      if {[llength $bands] < $count - 1 && $length >= $total * ([llength $bands] + 1) / double($count)} {
+        lappend bands $band
+        set band {}
+      }
+    }
+    lappend bands $band
+  }
+
   for {set c 0} {$c < $count} {incr c} {
     set scan_in [port_net "scan_in\[$chain\]"]
     set scan_out [port_net "scan_out\[$chain\]"]
@@ -202,11 +280,14 @@ foreach {clock count} $scan_chains {
     # Out through the lower half of the band and back through the upper half, so that both
     # ends of the chain lie next to its ports. Chain ends far from the ports missed the port
     # budgets in func mode.
-    set band [lrange $members [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
+    set band [lindex $bands $c]
     set half [expr {[llength $band] / 2}]
     set outward [column_order [lrange $band 0 [expr {$half - 1}]] [pin_location $scan_in] $scan_row_height]
     set inward [column_order [lrange $band $half end] [pin_location $scan_out] $scan_row_height]
     set ordered [concat $outward [lreverse $inward]]
+    if {$scan_ends_at_pins} {
+      set ordered [concat [list [lindex $entries $c]] $ordered [list [lindex $exits $c]]]
+    }
 
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {

@@ -110,11 +110,13 @@ proc place_edge_pins {names layers x0 y0 x1 y1 inward length} {
 }
 
 # Neighbor feed, register port and test pins enter the west edge in the channels between tile rows.
+# The feed takes the channel level with the hub's upper edge, where the reset synchronizer that
+# closes nbr_ready sits. In the channel below the hub nbr_ready missed its budget by 38 ps.
 set feed [port_names {nbr_valid nbr_ready nbr_data}]
 set register [port_names {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]
 set test [port_names {scan_en test_mode scan_in scan_out}]
-place_edge_pins $feed $horizontal_pin_layers 0 [expr {$side + $m}] 0 [expr {$pitch - $m}] {1 0} $pin_length
-place_edge_pins $register $horizontal_pin_layers 0 [expr {$pitch + $side + $m}] 0 [expr {2 * $pitch - $m}] {1 0} $pin_length
+place_edge_pins $register $horizontal_pin_layers 0 [expr {$side + $m}] 0 [expr {$pitch - $m}] {1 0} $pin_length
+place_edge_pins $feed $horizontal_pin_layers 0 [expr {$pitch + $side + $m}] 0 [expr {2 * $pitch - $m}] {1 0} $pin_length
 place_edge_pins $test $horizontal_pin_layers 0 [expr {2 * $pitch + $side + $m}] 0 [expr {3 * $pitch - $m}] {1 0} $pin_length
 
 # Pair forces leave the south edge at the mouth of the channel beside the hub.
@@ -141,48 +143,45 @@ if {[llength $unplaced]} {
 # SCAN FLOPS
 source flow/tcl/scan_swap.tcl
 
-# CHANNEL STAGES
-# Each stage of channel registers is placed in a channel at the hub corner nearest its tiles.
-# The hub side is the tighter half of each path, because one hub register drives all five
-# stages, while a tile's own registers leave over 500 ps on the tile side. The cells are spread
-# over the rows of that stretch of channel and held (FIRM) through the first global placement.
-# A placement region would do the same, but global placement diverges on regions this narrow
-# beside the tiles (GPL-0304).
+# HELD CELLS
+# Cells whose names start with prefix are spread evenly over the rows of a box, with a gap
+# between neighbours, and held (FIRM) through the first global placement. Boxes are in um.
 set dbu [$block getDbUnitsPerMicron]
-set cell_gap [expr {round(0.54 * $dbu)}]
-foreach {stage centre} $channel_stages {
-  lassign $centre column row
-  set x0 [expr {round(($column * $pitch - $pitch + $tile_offset + $side + $macro_halo) * $dbu)}]
-  set x1 [expr {round(($column * $pitch + $tile_offset - $macro_halo) * $dbu)}]
-  set y0 [expr {round(($row * $pitch - $channel_stage_reach) * $dbu)}]
-  set y1 [expr {round(($row * $pitch + $channel_stage_reach) * $dbu)}]
+proc hold_cells {prefix x0 y0 x1 y1} {
+  global dbu
+  set block [ord::get_db_block]
+  set cell_gap [expr {round(0.54 * $dbu)}]
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
 
   set members {}
   set obstacles {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[string match "$stage.*" [$inst getName]]} {
+    if {[string match "$prefix.*" [$inst getName]]} {
       lappend members $inst
     } elseif {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   if {[llength $members] == 0} {
-    error "channel stages: no cell of $stage found"
+    error "held cells: no cell of $prefix found"
   }
 
-  set stage_rows {}
+  set box_rows {}
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
     if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
-      lappend stage_rows [list [$box yMin] $candidate]
+      lappend box_rows [list [$box yMin] $candidate]
     }
   }
-  set stage_rows [lsort -integer -index 0 $stage_rows]
+  set box_rows [lsort -integer -index 0 $box_rows]
 
-  # Cells go row by row from the bottom, evenly over the rows, with a gap between neighbours.
+  # Cells go row by row from the bottom, evenly over the rows.
   set count [llength $members]
-  set row_count [llength $stage_rows]
+  set row_count [llength $box_rows]
   set index 0
   set row_index 0
   set x $x0
@@ -195,9 +194,9 @@ foreach {stage centre} $channel_stages {
     set width [[$inst getMaster] getWidth]
     while 1 {
       if {$row_index >= $row_count} {
-        error "channel stages: $stage does not fit between y [expr {$y0 / $dbu}] and [expr {$y1 / $dbu}] um"
+        error "held cells: $prefix does not fit between y [expr {$y0 / $dbu}] and [expr {$y1 / $dbu}] um"
       }
-      lassign [lindex $stage_rows $row_index] y placement_row
+      lassign [lindex $box_rows $row_index] y placement_row
       set site [[$placement_row getSite] getWidth]
       set origin [[$placement_row getBBox] xMin]
       set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
@@ -226,8 +225,29 @@ foreach {stage centre} $channel_stages {
     set x [expr {$x + $width + $cell_gap}]
     incr index
   }
-  puts [format "channel stage %s: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $stage $count \
+  puts [format "held cells %s: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $prefix $count \
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# CHANNEL STAGES
+# Each stage of channel registers is placed in a channel at the hub corner nearest its tiles.
+# The hub side is the tighter half of each path, because one hub register drives all five
+# stages, while a tile's own registers leave over 500 ps on the tile side. A placement region
+# would do the same, but global placement diverges on regions this narrow beside the tiles
+# (GPL-0304).
+foreach {stage centre} $channel_stages {
+  lassign $centre column row
+  set x0 [expr {$column * $pitch - $pitch + $tile_offset + $side + $macro_halo}]
+  set x1 [expr {$column * $pitch + $tile_offset - $macro_halo}]
+  hold_cells $stage $x0 [expr {$row * $pitch - $channel_stage_reach}] $x1 [expr {$row * $pitch + $channel_stage_reach}]
+}
+
+# HUB BLOCKS
+# The weight store is held in the hub. Left free, its flops spread along the channel toward
+# the register port pins, and the read and write selects crossed 250 um of channel twice.
+foreach {unit box} $hub_blocks {
+  lassign $box x0 y0 x1 y1
+  hold_cells $unit [expr {$x0 * $pitch + $macro_halo}] [expr {$y0 * $pitch}] [expr {$x1 * $pitch}] [expr {$y1 * $pitch}]
 }
 
 write_db $build/2_1_floorplan.odb
