@@ -16,6 +16,9 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh))
 TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/desc_tile.json'))['files']))") $(RTL_DIR)/sched_params.vh
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 OPENROAD_GUI := openroad -no_init -no_settings -gui
 PICTURE := QT_QPA_PLATFORM=offscreen
 TILE_SCRIPTS := flow/tcl/read_kit.tcl flow/desc_tile/settings.tcl
@@ -31,6 +34,18 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) RTL_DIR=$(abspath $(RTL_DIR)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	$(abspath $(BUILD)/$(1))/orfs/results/asap7/$(1)/base/1_2_yosys.v
+
+# Stream the final DEF to GDS with the kit's cells and $(3), the GDS of hardened blocks.
+# The technology file is a copy in the build folder whose LEF paths count from the DEF's folder,
+# since klayout resolves them from there and a GDS streamed without them loses its vias with only a warning.
+# $(1) level folder, $(2) design, $(3) block LEFs, $(4) block GDS
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1) && \
+	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(KIT_GDS) $(4)" \
+	  -rd seal_file= -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+endef
 
 # Run a stage only when the content of its inputs differs from the last run.
 # $(1) output, $(2) inputs, $(3) command, $(4) log name
@@ -50,8 +65,9 @@ define stage
 	fi
 endef
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-tile floorplan-tile place-tile views-tile-placed cts-tile route-tile final-tile views-tile
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top
+.PHONY: handoff-tile handoff-top handoff
 .PHONY: check-floorplan check-floorplan-bad ci clean
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
 .PHONY: placed-views flat-timing flat-timing-placed flat-timing-bad vt-report vt-report-bad
@@ -78,13 +94,45 @@ place-tile: floorplan-tile
 	$(call stage,$(TILE)/desc_tile_place.png,$(TILE)/3_2_detail_place.odb flow/tcl/save_picture.tcl flow/tcl/read_kit.tcl,\
 	  $(PICTURE) PICTURE_ODB=$(TILE)/3_2_detail_place.odb PICTURE=$(TILE)/desc_tile_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
 
-abstract-tile: place-tile
-	$(call stage,$(TILE)/desc_tile_SS.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/tile_abstract.tcl flow/sdc/desc_tile_func.sdc,\
-	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/tile_abstract.tcl,4_abstract_SS)
-	$(call stage,$(TILE)/desc_tile_TT.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/tile_abstract.tcl flow/sdc/desc_tile_func.sdc,\
-	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/tile_abstract.tcl,4_abstract_TT)
-	$(call stage,$(TILE)/desc_tile_FF.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/tile_abstract.tcl flow/sdc/desc_tile_func.sdc,\
-	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/tile_abstract.tcl,4_abstract_FF)
+# Setup is repaired with the test controls held at 0, hold with scan_en free, at the slow and fast corners.
+cts-tile: place-tile
+	$(call stage,$(TILE)/4_cts.odb,$(TILE)/3_2_detail_place.odb $(TILE_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
+	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
+
+# The router fails the stage on any overflow, and detailed routing on any violation left.
+# A last repair on extracted parasitics reroutes only the nets that it touched.
+route-tile: cts-tile
+	$(call stage,$(TILE)/5_1_global_route.odb,$(TILE)/4_cts.odb $(TILE_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
+	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
+	$(call stage,$(TILE)/5_2_detail_route.odb,$(TILE)/5_1_global_route.odb $(TILE_SCRIPTS) flow/tcl/detail_route.tcl,\
+	  LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
+	$(call stage,$(TILE)/5_3_route_repair.odb,$(TILE)/5_2_detail_route.odb $(TILE_SCRIPTS) flow/tcl/route_repair.tcl flow/sdc/desc_tile_func.sdc,\
+	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/route_repair.tcl,5_3_route_repair)
+
+final-tile: route-tile
+	$(call stage,$(TILE)/6_final.odb,$(TILE)/5_3_route_repair.odb $(TILE_SCRIPTS) flow/tcl/final.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
+	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/final.tcl,6_1_final)
+	$(call stage,$(TILE)/6_final.gds,$(TILE)/6_final.def $(KIT_LEFS) $(KIT_GDS),$(call stream,$(TILE),desc_tile,,),6_2_gds)
+	$(call stage,$(TILE)/desc_tile_route.png,$(TILE)/6_final.odb flow/tcl/save_picture.tcl flow/tcl/read_kit.tcl,\
+	  $(PICTURE) PICTURE_ODB=$(TILE)/6_final.odb PICTURE=$(TILE)/desc_tile_route.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,6_3_picture)
+
+# Views of the placed tile with a trial tree, so that the top can be placed before the tile is routed.
+views-tile-placed: place-tile
+	$(call stage,$(TILE)/placed_views/desc_tile_SS.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/placed_views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/placed_views $(OPENROAD) flow/tcl/placed_views.tcl,4_placed_views_SS)
+	$(call stage,$(TILE)/placed_views/desc_tile_TT.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/placed_views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/placed_views $(OPENROAD) flow/tcl/placed_views.tcl,4_placed_views_TT)
+	$(call stage,$(TILE)/placed_views/desc_tile_FF.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/placed_views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/placed_views $(OPENROAD) flow/tcl/placed_views.tcl,4_placed_views_FF)
+
+# Views of the routed tile with its extracted parasitics, one session a corner; the LEF comes from the slow one.
+views-tile: final-tile
+	$(call stage,$(TILE)/desc_tile_SS.lib,$(TILE)/6_final.odb $(TILE)/6_final_SS.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_SS)
+	$(call stage,$(TILE)/desc_tile_TT.lib,$(TILE)/6_final.odb $(TILE)/6_final_TT.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_TT)
+	$(call stage,$(TILE)/desc_tile_FF.lib,$(TILE)/6_final.odb $(TILE)/6_final_FF.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_FF)
 
 # TOP
 
@@ -92,21 +140,75 @@ synth-top:
 	$(call stage,$(TOP)/synth.v,$(RTL) flow/shehnai_desc/config.mk flow/sdc/shehnai_desc_func.sdc,\
 	  $(call ORFS_SYNTH,shehnai_desc) && cp $(TOP)/orfs/results/asap7/shehnai_desc/base/1_2_yosys.v $(TOP)/synth.v,1_synth)
 
-TILE_VIEWS := $(TILE)/desc_tile.lef $(TILE)/desc_tile_SS.lib
+# The top takes the routed tile's views; CI places it on the placed tile's views instead
+# (TILE_VIEW_DIR=$(TILE)/placed_views TILE_VIEW_TARGET=views-tile-placed).
+TILE_VIEW_DIR ?= $(TILE)
+TILE_VIEW_TARGET ?= views-tile
+TILE_VIEWS := $(TILE_VIEW_DIR)/desc_tile.lef $(TILE_VIEW_DIR)/desc_tile_SS.lib
 
-floorplan-top: synth-top abstract-tile
+floorplan-top: synth-top $(TILE_VIEW_TARGET)
 	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/synth.v $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/top_floorplan.tcl flow/tcl/scan_swap.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_floorplan.tcl,2_1_floorplan)
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_floorplan.tcl,2_1_floorplan)
 	$(call stage,$(TOP)/2_2_power_grid.odb,$(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS) flow/tcl/top_power_grid.tcl,\
-	  TILE_VIEWS=$(TILE) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_power_grid.tcl,2_2_power_grid)
+	  TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_power_grid.tcl,2_2_power_grid)
 
 place-top: floorplan-top
 	$(call stage,$(TOP)/3_1_global_place.odb,$(TOP)/2_2_power_grid.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/check_macros.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_place.tcl,3_1_global_place)
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_place.tcl,3_1_global_place)
 	$(call stage,$(TOP)/3_2_detail_place.odb,$(TOP)/3_1_global_place.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_place.tcl flow/tcl/report_place.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/detail_place.tcl,3_2_detail_place)
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/detail_place.tcl,3_2_detail_place)
 	$(call stage,$(TOP)/shehnai_desc_place.png,$(TOP)/3_2_detail_place.odb flow/tcl/save_picture.tcl,\
 	  $(PICTURE) PICTURE_ODB=$(TOP)/3_2_detail_place.odb PICTURE=$(TOP)/shehnai_desc_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
+
+cts-top: place-top
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/clock_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
+
+route-top: cts-top
+	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
+	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl,\
+	  TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
+	$(call stage,$(TOP)/5_3_route_repair.odb,$(TOP)/5_2_detail_route.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/route_repair.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/route_repair.tcl,5_3_route_repair)
+
+final-top: route-top
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_route_repair.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/final.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/final.tcl,6_1_final)
+	$(call stage,$(TOP)/6_final.gds,$(TOP)/6_final.def $(TILE)/desc_tile.lef $(TILE)/6_final.gds $(KIT_LEFS) $(KIT_GDS),\
+	  $(call stream,$(TOP),shehnai_desc,$(abspath $(TILE)/desc_tile.lef),$(TILE)/6_final.gds),6_2_gds)
+	$(call stage,$(TOP)/shehnai_desc_route.png,$(TOP)/6_final.odb flow/tcl/save_picture.tcl flow/tcl/read_kit.tcl,\
+	  $(PICTURE) TILE_VIEWS=$(TILE_VIEW_DIR) PICTURE_ODB=$(TOP)/6_final.odb PICTURE=$(TOP)/shehnai_desc_route.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,6_3_picture)
+
+# Views of the routed top for integration, as for the tile.
+views-top: final-top
+	$(call stage,$(TOP)/shehnai_desc_SS.lib,$(TOP)/6_final.odb $(TOP)/6_final_SS.spef $(TILE)/desc_tile_SS.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_SS)
+	$(call stage,$(TOP)/shehnai_desc_TT.lib,$(TOP)/6_final.odb $(TOP)/6_final_TT.spef $(TILE)/desc_tile_TT.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_TT)
+	$(call stage,$(TOP)/shehnai_desc_FF.lib,$(TOP)/6_final.odb $(TOP)/6_final_FF.spef $(TILE)/desc_tile_FF.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_FF)
+
+# HAND-OFF
+
+# Views of a level for integration, all from its final database.
+# $(1) level folder, $(2) design, $(3) timing views, $(4) SDC files
+define handoff
+	rm -rf $(1)/handoff && mkdir -p $(1)/handoff
+	cp $(1)/6_final.gds $(1)/handoff/$(2).gds
+	cp $(1)/6_final.v $(1)/handoff/$(2).v
+	for corner in SS TT FF; do cp $(1)/6_final_$$corner.spef $(1)/handoff/$(2)_$$corner.spef; done
+	cp $(3) $(4) $(1)/handoff/
+	@ls -l $(1)/handoff
+endef
+
+handoff-tile: views-tile
+	$(call handoff,$(TILE),desc_tile,$(TILE)/desc_tile.lef $(TILE)/desc_tile_SS.lib $(TILE)/desc_tile_TT.lib $(TILE)/desc_tile_FF.lib,flow/sdc/desc_tile_func.sdc flow/sdc/desc_tile_shift.sdc)
+
+handoff-top: views-top
+	$(call handoff,$(TOP),shehnai_desc,$(TOP)/shehnai_desc.lef $(TOP)/shehnai_desc_SS.lib $(TOP)/shehnai_desc_TT.lib $(TOP)/shehnai_desc_FF.lib,flow/sdc/shehnai_desc_func.sdc flow/sdc/shehnai_desc_shift.sdc)
+
+handoff: handoff-tile handoff-top
 
 # CHECKS
 
@@ -248,6 +350,9 @@ check-xprop-bad:
 	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop_bad --bad
 
 # Every step runs even after a failure, and the last line counts them.
+# CI places the top on the placed tile's views, since routing the tile takes over an hour.
+CI_TILE_VIEWS := TILE_VIEW_DIR=$(TILE)/placed_views TILE_VIEW_TARGET=views-tile-placed
+
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	step() { \
@@ -261,8 +366,8 @@ ci:
 	step "signoff tile early" signoff run signoff/desc_tile.toml --early $(TILE)/3_2_detail_place.odb; \
 	step "top synthesis" $(MAKE) --no-print-directory synth-top; \
 	step "signoff top early" signoff run signoff/shehnai_desc.toml --early $(TOP)/synth.v; \
-	step "top through placement" $(MAKE) --no-print-directory place-top; \
-	step "floorplan check" $(MAKE) --no-print-directory check-floorplan; \
+	step "top through placement" $(MAKE) --no-print-directory place-top $(CI_TILE_VIEWS); \
+	step "floorplan check" $(MAKE) --no-print-directory check-floorplan $(CI_TILE_VIEWS); \
 	step "floorplan check on bad settings" $(MAKE) --no-print-directory check-floorplan-bad; \
 	step "model self-test" python3 model/test_model.py; \
 	step "signoff tile lock, design, bench, coverage, mutants" wait $$tile_function; cat $(BUILD)/ci/tile_function.log; \

@@ -209,3 +209,25 @@ hold figures are blank because no run has reached those stages yet.
      - 42,057 + 16 tiles
      - 235,834 (die)
      - `top-9-repair-margin.rst`
+   * - tile-9
+     - desc_tile
+     - routed, GDS, full sign-off run
+     - -12.3 (extracted)
+     - -69
+     - -3.5 (FF, extracted)
+     - 0
+     - 0 (router and deck)
+     - 68,019
+     - 9,177
+     - `tile-9-routed.rst`
+   * - top-10
+     - shehnai_desc
+     - detailed placement
+     - +16.4 (func)
+     - 0
+     - 
+     - 
+     - 
+     - 42,039 + 16 tiles
+     - 235,834 (die)
+     - `top-10-chain-balance.rst`

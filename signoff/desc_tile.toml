@@ -68,3 +68,14 @@ reason = "This is the lower clamp of s, q and R1 to R3 (back steps 11 to 19). s 
 module = "sched_tile_rom"
 text = ["default: word = 32'h0;"]
 reason = "The sequencer sends phases 0 to 24 with RUN1 and 0 to 52 with RUN2, and every other op carries an argument of at most 7 with pass2 clear, so no word addresses codes 25 to 63 or 117 to 127."
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["bc_sched[14]", "bc_sched[15]"]
+reason = "bits 15:14 of the schedule word are sent as zero and have no meaning in the tile, so their registered copy has no reader and synthesis removes it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's scan interface carries test_mode so that every level has the same test ports, but the tile's clock gates take only scan_en and no tile logic reads it"

@@ -33,6 +33,23 @@ set timing_driven_placement 1
 set place_density 0.70
 set clock_period 888
 
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set hold_margin 5                    ;# ps, hold inside a block reads a few ps worse in flat timing
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_routing_layer M4
+set routing_adjustment 0.25          ;# share of each layer's tracks held back in global routing
+set detail_route_iterations 64
+set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics
+
+# FINISHING
+# Every flavour's fillers, since a gap beside a cell takes a filler of the same implant.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

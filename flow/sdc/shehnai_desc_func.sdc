@@ -82,7 +82,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets assert at any time and enter only reset synchronizers, so they get a delay bound instead of a budget.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$port 0 [get_ports reg_rst_n]
+# Their input delays name the clock without a reference register. Once the tree is built a reference pin would add
+# the tree's insertion to the launch, which -ignore_clock_latency does not take off again.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -71,6 +71,33 @@ set setup_repair_margin 20           ;# ps of setup slack that repair aims for
 set place_density 0.60
 set clock_period 888
 
+# CLOCK TREE
+# The tiles' clock pins carry their own insertion delay (min and max clock tree path in their Liberty),
+# which the tree builder balances against the top's registers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set hold_margin 5                    ;# ps
+# Only the two tiles that face one channel share a leaf, so the tiles' branches stay balanced.
+# A cluster size of 1 crashed the tree builder (CTS-0013 reported -2147483648 buffers, then signal 11).
+set macro_cluster_size 2
+set macro_cluster_diameter 40        ;# um
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set tile_clock_tolerance 10          ;# ps, tile registers early against the top's mean
+set tile_clock_rounds 8
+
 # ROUTING
+# M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set detail_route_iterations 64
+set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics
+
+# FINISHING
+# Every flavour's fillers, since a gap beside a cell takes a filler of the same implant.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

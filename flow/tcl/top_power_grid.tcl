@@ -32,7 +32,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spa
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack from the rails to M7 gets the same V6 cut pitch as the tile pins below, for the deck's V6 spacing.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # Wider cut pitch on V8, since the default via array breaks the deck's spacing there.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

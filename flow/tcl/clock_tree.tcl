@@ -1,0 +1,51 @@
+set corners {SS FF}
+source flow/tcl/read_kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/3_2_detail_place.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+source $platform/setRC.tcl
+read_sdc flow/sdc/${level}_func.sdc
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run, not at the platform's average of 51 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+set tree_options {}
+if {[info exists macro_cluster_size]} {
+  lappend tree_options -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets {*}$tree_options
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the mean clock arrival, which the SDC measures once the tree is built.
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info exists ::env(TILE_VIEWS)]} {
+  source flow/tcl/clock_balance.tcl
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+set test_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_controls
+repair_timing -setup -verbose
+unset_case_analysis $test_controls
+
+# HOLD REPAIR
+# scan_en stays free here, so the shift paths into the scan inputs get hold repair too.
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/4_cts.odb
+
+set stage cts
+estimate_parasitics -placement
+source flow/tcl/report_timing.tcl

@@ -1,0 +1,27 @@
+source flow/tcl/read_kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/5_1_global_route.odb
+
+# DETAILED ROUTE
+file mkdir $build/reports
+set drc_report $build/reports/detail_route_drc.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+
+write_db $build/5_2_detail_route.odb
+
+# A database with router violations is kept for inspection but fails the stage.
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$violations} {
+  file rename -force $build/5_2_detail_route.odb $build/5_2_detail_route_violations.odb
+  error "detailed route: $violations violations left, see $drc_report"
+}
+puts "detailed route: no violations"

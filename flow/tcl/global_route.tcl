@@ -1,0 +1,54 @@
+set corners {SS FF}
+source flow/tcl/read_kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/4_cts.odb
+set_dont_use [get_lib_cells $dont_use_cells]
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_func.sdc
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+file mkdir $build/reports
+set congestion_report $build/reports/congestion.rpt
+file delete $congestion_report
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+source flow/tcl/channel_report.tcl
+
+# A route that still overflows is kept for inspection but fails the stage.
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$overflow} {
+  write_db $build/5_1_global_route_overflow.odb
+  error "global route: $overflow congested places, see $congestion_report"
+}
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+set test_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_controls
+repair_timing -setup -verbose
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+write_db $build/5_1_global_route.odb
+
+set stage global_route
+estimate_parasitics -global_routing
+source flow/tcl/report_timing.tcl

@@ -8,7 +8,7 @@ running the 1-8-16 tanh embedding net, piecewise-linear tanh, 64-entry saturatin
 under a top (`shehnai_desc`) that holds the weights, runs the lockstep schedule, distributes
 neighbor entries and gradients, and merges the results.
 
-![Top placement (run top-4): sixteen tiles in the L, the notch at the upper right](runs/top-4-placement.png)
+![Top placement (run top-9): sixteen tiles in the L, the notch at the upper right](runs/top-9-placement.png)
 
 **Status: not signed off.** Both levels are placed at full size. The tile meets the placed timing
 target; the top misses it by 79 ps. Clock trees, routing, GDS and the sign-off runs of the layout
@@ -19,17 +19,18 @@ have not been made, so RTL freeze has not been declared.
 | target | specification | measured | run / commit |
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
-| | | top placed func WNS -123.0 ps, TNS -1.31 ns | top-4, 27b2008 |
+| | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
+| routed clock | sign-off slack not negative at every corner | tile routed and extracted: SS setup -12.3 ps (15 endpoints), FF hold -3.5 ps (1 endpoint); top not routed | tile-9 |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
-| top cells of its own | about 14,000 (size bar 42,000) | 41,005 synthesized | top-4 |
+| top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
 | cycles per atom x lanes | at most 2,688 | 335.25 x 8 = 2,682 | testbench workload run |
 | throughput schedule | c1 + c2 per slot | 25 + 53 | `tools/gen_schedule.py` |
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
-| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | not run (no routed database yet) | |
-| static IR drop | 0.5% tile, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest open | `signoff/pending` |
+| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | placed tile 23.9% SLVT, 53.9% RVT by cells; the routed baseline is not recorded yet | `make vt-report` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top not run | tile-9 |
+| sign-off | SIGNOFF PASS at both levels | tile: every check passes but slack, electrical and record (tile-9); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -64,14 +65,26 @@ wrong settings file, which must fail) and the model's self-checks. It prints `N 
 A clean clone took about 66 minutes on this machine (4 flow threads), mostly the two placements,
 with the mutants running beside them.
 
-Other targets: `synth-tile`, `place-tile`, `abstract-tile`, `synth-top`, `place-top`,
-`check-floorplan`. Stages rerun only when the content of their inputs changes. `make signoff`,
-the hand-off views and the later stages (clock tree, routing, GDS) do not exist yet.
+Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile`, `final-tile` (GDS, netlist,
+SPEF per corner), `views-tile` (LEF and Liberty at SS, TT and FF, one session a corner), the same
+for the top, `handoff`, `check-floorplan`, and the project's own checks `check-scan` (gate-level
+shift through every chain), `check-xprop` (four-state reset check), `flat-timing` (both levels'
+netlists and parasitics in one sta session per mode and corner) and `vt-report` (utilization,
+Vt shares and TT leakage), each with a `-bad` target that must fail. Stages rerun only when the
+content of their inputs changes. `make signoff` does not exist yet. CI places the top on views
+of the placed tile (`views-tile-placed`), since routing the tile takes over an hour.
 
 ## Open items
 
-- The top misses its placed timing target by 79 ps (56 endpoints, mostly the register read inside the
-  weight store); runs/top-4-hub-paths.rst lists them and the fixes not yet tried.
+- The top has not been taken through its clock tree and routing with the new RTL. A trial global
+  route of the older top placement had not converged after an hour, so channel wire counts and
+  overflow (DR11, DR12) are not recorded yet.
+- The routed tile misses setup by 12.3 ps and hold by 3.5 ps after extraction (tile-9). The route
+  repair stage that should mend them has not completed a run.
+- The project's own checks (scan shift, reset state, flat timing, Vt report) ran on placed
+  netlists only; on those, flat timing failed by the weight store path that top-9 has since fixed,
+  and by 0.5 ps of hold at FF with ideal clocks.
+- RTL freeze is not declared, and there is no `make signoff` target yet.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
