@@ -97,3 +97,12 @@ Scores
 
 Both levels pass lock, design, bench and mutants with the new ``single`` case, and the ten runs
 take 10 to 14 s together.
+
+Later draws
+===========
+
+After the coverage exclusions (runs/bench-coverage.rst) and the top's hub changes, the default
+draw differs. At the top 29 of 30 and 16 of 20 were caught, with the same kinds of survivor. At
+the tile 30 of 30 and 19 of 20 were caught, in the coverage work and again in the tile-9
+sign-off run. The one tile survivor is the reset value of ``valid_4`` in ``mac_array`` (listed
+above as tile 103), and the tile numbers in the table above belong to the earlier draw.
