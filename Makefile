@@ -68,7 +68,7 @@ endef
 .PHONY: synth-tile floorplan-tile place-tile views-tile-placed cts-tile route-tile final-tile views-tile
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top
 .PHONY: handoff-tile handoff-top handoff
-.PHONY: check-floorplan check-floorplan-bad ci clean
+.PHONY: check-floorplan check-floorplan-bad ci signoff clean
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
 .PHONY: placed-views flat-timing flat-timing-placed flat-timing-bad vt-report vt-report-bad
 
@@ -348,6 +348,32 @@ check-xprop: $(TILE_CHECK_NETLIST)
 # The reset-state check must fail on an RTL copy with one control flop's reset removed.
 check-xprop-bad:
 	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop_bad --bad
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command at each level, then the project's own
+# checks on the final databases. Every step runs even after a failure, and the last line counts them.
+signoff:
+	@passed=0; failed=0; \
+	step() { \
+	  echo "=== $$1"; shift; \
+	  if "$$@" < /dev/null; then passed=$$((passed + 1)); echo "--- passed"; \
+	  else failed=$$((failed + 1)); echo "--- FAILED"; fi; \
+	}; \
+	step "tile to GDS and views" $(MAKE) --no-print-directory views-tile handoff-tile; \
+	step "signoff tile" signoff run signoff/desc_tile.toml -j $(NUM_CORES); \
+	step "top to GDS and views" $(MAKE) --no-print-directory views-top handoff-top; \
+	step "signoff top" signoff run signoff/shehnai_desc.toml -j $(NUM_CORES); \
+	step "floorplan check" $(MAKE) --no-print-directory check-floorplan; \
+	step "floorplan check on bad settings" $(MAKE) --no-print-directory check-floorplan-bad; \
+	step "scan shift" $(MAKE) --no-print-directory check-scan; \
+	step "scan shift on a broken chain" $(MAKE) --no-print-directory check-scan-bad; \
+	step "reset state" $(MAKE) --no-print-directory check-xprop; \
+	step "reset state on a broken reset" $(MAKE) --no-print-directory check-xprop-bad; \
+	step "flat timing" $(MAKE) --no-print-directory flat-timing; \
+	step "utilization and Vt" $(MAKE) --no-print-directory vt-report; \
+	step "utilization and Vt on bad inputs" $(MAKE) --no-print-directory vt-report-bad; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Every step runs even after a failure, and the last line counts them.
 # CI places the top on the placed tile's views, since routing the tile takes over an hour.

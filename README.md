@@ -71,7 +71,7 @@ for the top, `handoff`, `check-floorplan`, and the project's own checks `check-s
 shift through every chain), `check-xprop` (four-state reset check), `flat-timing` (both levels'
 netlists and parasitics in one sta session per mode and corner) and `vt-report` (utilization,
 Vt shares and TT leakage), each with a `-bad` target that must fail. Stages rerun only when the
-content of their inputs changes. `make signoff` does not exist yet. CI places the top on views
+content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet. CI places the top on views
 of the placed tile (`views-tile-placed`), since routing the tile takes over an hour.
 
 ## Open items
@@ -84,7 +84,7 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - The project's own checks (scan shift, reset state, flat timing, Vt report) ran on placed
   netlists only; on those, flat timing failed by the weight store path that top-9 has since fixed,
   and by 0.5 ps of hold at FF with ideal clocks.
-- RTL freeze is not declared, and there is no `make signoff` target yet.
+- RTL freeze is not declared, and `make signoff` has not been run whole.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
