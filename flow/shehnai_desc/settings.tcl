@@ -98,7 +98,15 @@ set min_clock_routing_layer M4
 # vertical channels where the tiles' pins face each other; a trial at 0.1 to 0.15 above M2 left a
 # sixth of that after 15 rounds.
 set routing_adjustment 0.15
-set detail_route_iterations 64
+# First full pass: the vertical channels carry more wires than their tracks (the west channel's cut
+# beside row 1 crosses 465 nets on the placed top-11b database), so the global route still overflows.
+# The rip-up rounds are bounded, since 32 of the default 50 had taken five hours, and an overflowing
+# route and a detailed route with violations go on to GDS, with their counts in the stage logs and
+# reports, so that sign-off runs on the whole layout however dirty it is.
+set global_route_rounds 10
+set route_overflow_allowed 1
+set route_violations_allowed 1
+set detail_route_iterations 20
 set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics
 
 # FINISHING

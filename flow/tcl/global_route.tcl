@@ -18,10 +18,16 @@ file delete $congestion_report
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 pin_access
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+# A level's settings may bound the rip-up rounds (global_route_rounds); the router's default is 50.
+set rounds {}
+if {[info exists global_route_rounds]} {
+  set rounds [list -congestion_iterations $global_route_rounds]
+}
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose {*}$rounds
 source flow/tcl/channel_report.tcl
 
-# A route that still overflows is kept for inspection but fails the stage.
+# A route that still overflows is kept for inspection but fails the stage, unless the level's
+# settings let an overflowing route go on (route_overflow_allowed), which leaves its count here.
 set overflow 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
@@ -30,7 +36,10 @@ if {[file exists $congestion_report]} {
 }
 if {$overflow} {
   write_db $build/5_1_global_route_overflow.odb
-  error "global route: $overflow congested places, see $congestion_report"
+  if {![info exists route_overflow_allowed] || !$route_overflow_allowed} {
+    error "global route: $overflow congested places, see $congestion_report"
+  }
+  puts "global route: $overflow congested places left, see $congestion_report; route_overflow_allowed lets the stage go on"
 }
 
 # REPAIR ON ROUTED PARASITICS
