@@ -277,7 +277,7 @@ stage that the run did not reach.
      - `tile-10-eco.rst`
    * - tile-10c
      - desc_tile
-     - second ECO round, GDS, views; sign-off timing checks
+     - second ECO round, GDS, views; whole sign-off run (26 checks pass)
      - +6.9 (extracted)
      - 0
      - +4.2 (FF, extracted)

@@ -140,3 +140,39 @@ Every timing item passes; the slack row was then removed from the pending
 list. This was a partial run: the other checks of tile-10c (drc, lvs,
 power, ir, gatesim and the rest) have not run on this database, and no
 whole run with ``--record`` has been made.
+
+Whole sign-off run of tile-10c
+==============================
+
+``signoff run signoff/desc_tile.toml -j 6 --record`` on the tile-10c build
+(68 min)::
+
+    PASS  placement, size, design, structure, grid, crossings, equiv, lvs,
+          electrical, parasitics, slack, corners, routing, coverage,
+          exceptions, constrained, clocks, sdc, rtl, bench, drc, gatesim,
+          mutants, power, ir, lock
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row desc_tile:record: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    N/A   frozen, macros, antenna, rebuilt, levels, goals, faults
+    drop/VDD  0.48771 % (at most 0.5), 3.41 mV at clkbuf_leaf_28_clk_regs
+    drop/VSS  0.42314 % (at most 0.5), 2.96 mV
+    total     25.86 mW on the run test=workload, mode func, corner TT
+    mutants   30 of 30 caught; control 19 of 20
+    drc       0 violations (the deck ran on 36 of the die's 144 windows)
+    figures: setup_slack_ns=0.006886 hold_slack_ns=0.004238 power_mw=25.862
+             cell_area_um2=9181.7 wire_length_um=3.0701e+05
+
+The only failure was the pending row for the record, which had nothing left
+to cover once the run wrote ``runs/signoff.csv``; the row was removed. The
+record check cannot run alone (``--only record``: "the checks that ran gave
+no figure"), so the tile's verdict with the row removed needs the next whole
+run; until then no SIGNOFF PASS of the tile is claimed. The drc deck ran on a
+sample of the die's windows, as the command chose.
+
+Own checks on tile-10c (the same scripts that ``make signoff`` runs, on the
+netlist written from ``6_final.odb``)::
+
+    SCAN CHECK PASS: 4 chains of desc_tile (543 s)
+    XPROP CHECK PASS: desc_tile netlist
+    SLVT 23.1% of cells, RVT 54.3%, LVT 22.5%; leakage at TT 185.0 uW; utilization 0.669
