@@ -33,7 +33,18 @@ set channel_stages {
   u_channel_south     {3 1}
   u_channel_east      {5 1}
 }
-set channel_stage_reach 40.0         ;# stretch of channel above and below the centre
+set channel_stage_reach 20.0         ;# stretch of channel above and below the centre
+
+# STAGE FEEDS
+# stage {x0 y0 x1 y1}: box in um at the hub corner where the stage's own buffers on the hub's shared
+# broadcast and load nets are held, facing the horizontal channel that leads to the stage.
+set stage_feeds {
+  u_channel_southwest {258.0 126.0 270.0 138.0}
+  u_channel_northwest {266.0 238.0 278.0 250.0}
+  u_channel_east      {508.0 126.0 520.0 138.0}
+}
+set stage_feed_nets {hub_weight* hub_bias* hub_sched* hub_stall hub_load_kind hub_load_beat* hub_load_data*}
+set stage_feed_buffer BUFx4_ASAP7_75t_R
 
 # HUB BLOCKS
 # unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement

@@ -230,6 +230,73 @@ proc hold_cells {prefix x0 y0 x1 y1} {
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
+# STAGE FEEDS
+# The hub's broadcast and load registers drive every channel stage on one net each, and such a net's
+# tree ran its trunk along the west channel from one stage to the next (230 of the 465 nets across
+# that channel beside row 1 on the placed top-11b database). Each listed stage gets its own buffer on
+# those nets, held at the hub corner that faces the stage's horizontal channel, so that every feed
+# leaves the hub in its own channel. Buffers change no logic.
+foreach {stage box} $stage_feeds {
+  set master [[ord::get_db] findMaster $stage_feed_buffer]
+  if {$master eq "NULL"} {
+    error "stage feeds: no cell $stage_feed_buffer"
+  }
+  set feeds {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set listed 0
+    foreach pattern $stage_feed_nets {
+      if {[string match $pattern $name]} {
+        set listed 1
+        break
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set inside {}
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {[string match "$stage.*" [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        lappend inside $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr outside
+      }
+    }
+    if {[llength $inside] && $outside} {
+      lappend feeds [list $net $inside]
+    }
+  }
+  if {![llength $feeds]} {
+    error "stage feeds: no shared net reaches $stage"
+  }
+  set index 0
+  foreach feed $feeds {
+    lassign $feed net inside
+    set buffer [odb::dbInst_create $block $master "${stage}_feed.b$index"]
+    set fed [odb::dbNet_create $block "${stage}_feed_n$index"]
+    foreach iterm $inside {
+      $iterm disconnect
+      $iterm connect $fed
+    }
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $net
+      } else {
+        $iterm connect $fed
+      }
+    }
+    incr index
+  }
+  puts "stage feeds: $index buffers for $stage"
+  lassign $box x0 y0 x1 y1
+  hold_cells ${stage}_feed $x0 $y0 $x1 $y1
+}
+
 # CHANNEL STAGES
 # Each stage of channel registers is held in the channel that its tiles face (settings give the
 # slot). A placement region
