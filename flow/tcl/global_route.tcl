@@ -43,18 +43,25 @@ if {$overflow} {
 }
 
 # REPAIR ON ROUTED PARASITICS
-estimate_parasitics -global_routing
-set test_controls [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_controls
-repair_timing -setup -verbose
-unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Not on a route that still overflows: the incremental route after the repair then rips up the
+# overflow again with no bound on its rounds (it had not ended after 30 minutes on the top), and the
+# parasitics of detours that detailed routing will change are no guide for repair.
+if {$overflow} {
+  puts "global route: no repair on global-route parasitics, since the route overflows"
+} else {
+  estimate_parasitics -global_routing
+  set test_controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_controls
+  repair_timing -setup -verbose
+  unset_case_analysis $test_controls
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-check_placement -verbose
-global_connect
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  check_placement -verbose
+  global_connect
+}
 
 write_db $build/5_1_global_route.odb
 
