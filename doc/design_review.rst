@@ -267,3 +267,18 @@ Change called for by the top's global route
      - Every testbench run bit-exact for all sixteen tiles; the cut counts
        and the global route in run top-11b. The route still overflows
        (286,267 before rip-up), so DR11 and DR12 stay open.
+   * - DR22
+     - serious
+     - The hub drove each of its 254 broadcast and load bits on one net to
+       all five channel stages, and each net's tree ran a trunk along the
+       west channel between the southwest and northwest stages: 230 of the
+       465 nets across that channel beside row 1 (run top-12a), whose
+       bounded global route left 30,230 of overflow.
+     - The flow gives each far stage its own buffer on those nets, held at
+       the hub corner that faces the stage's horizontal channel, and holds
+       the stages within 20 um of their crossing. No logic changes. The
+       feeds now cross columns 1 and 4 in the horizontal channels, with 393
+       to 464 nets against the plan of about 200, which DR11 records.
+     - Cut counts and global route in run top-12b (218 nets at that cut,
+       12,086 of overflow); sign-off's equivalence check of the routed top,
+       which has not run yet.

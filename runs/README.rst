@@ -286,3 +286,25 @@ stage that the run did not reach.
      - 
      - 
      - `tile-10-eco.rst`
+   * - top-12a
+     - shehnai_desc
+     - clock tree; global route, 10 rounds, stopped in repair
+     - -469.4 (global route)
+     - -8,585
+     - 
+     - 30,230
+     - 
+     - 
+     - 235,834 (die)
+     - `top-12-stage-feeds.rst`
+   * - top-12b
+     - shehnai_desc
+     - global route, 10 rounds, no repair; detailed route
+     - -81.9 (global route)
+     - -2,966
+     - -40.6 (SS, global route)
+     - 12,086
+     - 
+     - 
+     - 235,834 (die)
+     - `top-12-stage-feeds.rst`

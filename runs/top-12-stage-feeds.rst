@@ -1,0 +1,102 @@
+=====================================================================
+top-12: first full pass of the top; stage feeds out of the west channel
+=====================================================================
+
+Runs of the top on the views of tile-10c (the routed tile after its two ECO
+rounds), from the RTL of commit 37408c1. top-12a ran in ``build/``; top-12b
+and top-12c ran in development builds with the same tile views and
+synthesized netlist, each from the floorplan stage. Cut counts come from a
+small odb script that counts the nets whose pins lie on both sides of a cut
+line within 6 um of a channel's centre (placed database, pin positions only).
+
+Bounded global route (top-12a, commit 969bf67)
+===============================================
+
+The top's route was given a bound of 10 rip-up rounds (the default 50 had
+reached round 32 in five hours on top-11b), and an overflowing route and a
+route with router violations now go on to GDS for this pass
+(``route_overflow_allowed``, ``route_violations_allowed`` in the top's
+settings). Placement and tree as top-11b (SS setup +0.1 ps, hold +17.1 ps
+after the tree). Global route, 35 minutes::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      2477533    516815   20.86%    4 /  1 /  3244
+    M3      2800970    631136   22.53%    1 /  7 / 19404
+    M5      2133705    355672   16.67%    1 /  6 /  4681
+    Total                               15 / 20 / 30230
+
+Repair on global-route parasitics started at -469.4 ps
+(``u_result_merge.merge_data[107]``, paths through detours) and stopped at
+-230.4 ps; the incremental route after it had not ended after 30 minutes,
+and the run was stopped for top-12b.
+
+Why the west channel overflows
+------------------------------
+
+Nets across the west channel (x = 129.8 um) by what they connect, on the
+placed top-11b database::
+
+    cut y = 189.4 um (beside row 1): 465 nets
+       230  hub buffers -> the southwest stage's broadcast and load flops
+       128  far-pair merge bus of the southwest stage
+        59  load bus to tiles 6 and 7
+    cut y = 100 um (beside row 0): 478 nets
+       249  broadcast and load bus to tiles 0 and 1
+       142  far-pair and merged result buses
+        56  hub buffers -> stage flops below the cut
+
+The hub drives each broadcast and load bit on one net to all five stages,
+so the net's tree ran one trunk along the west channel from the southwest
+stage to the northwest stage. A channel carries about 525 vertical tracks
+per cut after the adjustment, so these cuts were at 88 to 97% before any
+local wiring of the stage cells that sit in the same strip.
+
+Stage feeds (top-12b, commit 258019d)
+=====================================
+
+Each far stage (southwest, northwest, east) gets its own buffer on each of
+the hub's 254 shared broadcast and load nets, held at the hub corner that
+faces the stage's horizontal channel, and the stages are held within 20 um
+of their crossing instead of 40. Buffers change no logic. Cut counts on the
+placed database::
+
+    cut                         top-12a  top-12b
+    west, y =  64.8               216      216
+    west, y = 100                 478      414
+    west, y = 150                 510      349
+    west, y = 189.4               465      218
+    west, y = 230                 350       94
+    west, y = 319 (row 2)         415      415
+    east, y = 100                 424      414
+    x = 259.4, y = 319            389      389
+
+The floorplan check passes on it. Tree: SS setup -1.1 ps, hold +5.1 ps;
+FF hold +4.6 ps. Global route, 10 rounds, 44 minutes::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      2477827    482425   19.47%    4 /  1 /  1464
+    M3      2800970    608310   21.72%    2 /  8 /  6720
+    M5      2133705    342315   16.04%    1 /  6 /  2141
+    M7      1410276    140192    9.94%    1 /  5 /   940
+    Total                               15 / 22 / 12086
+
+Overflow fell from 30,230 to 12,086. What is left sits at the stage
+crossings: binned by 32.4 um, the top bins are x = 97 to 162 um and
+x = 616 to 680 um at y = 97 to 162 um (the southwest and east stages, 1,000
+to 1,400 each) and x = 356 to 421 um at y = 97 to 130 um (the south stage),
+where the stages' 391 cells stand in the vertical channel beside the buses.
+Before repair: SS setup -81.9 ps (``nbr_ready``, a port path), hold -40.6 ps
+(``u_channel_southwest.group_data[119]``).
+
+The horizontal channels now carry the feeds: 464 nets across column 1 at
+y = 124.6 um and 442 at y = 254.2 um (53% and 51% of 873 tracks), against
+the plan of about 200 wires (DR11); the east pair's channel across
+column 4 carries 393 (45%).
+
+The repair after this route was started and its incremental route ran for
+30 minutes without end, as on top-12a. The flow now skips repair on a
+route that overflows (commit 42e9146): the stage writes its database as
+routed. For top-12b the stage's database is the copy that the same script
+had written before the repair (``5_1_global_route_overflow.odb``), which is
+what the committed script writes; the stage was not run again from its
+start to show that.

@@ -12,8 +12,9 @@ neighbor entries and gradients, and merges the results.
 
 **Status: not signed off.** Both levels are placed at full size and have clock trees. The tile is
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top's
-global route still overflows in the vertical channels where facing tiles' pins meet (top-11), so the
-top has no detailed route, GDS or sign-off run of its layout, and RTL freeze has not been declared.
+global route still overflows (12,086 after 10 rounds in top-12b, down from 30,230 once each far channel
+stage got its own feed buffers), mostly at the channel stages; for this first full pass the flow takes an
+overflowing route on through detailed routing to GDS, without ECO rounds. RTL freeze has not been declared.
 
 ## Targets and results
 
