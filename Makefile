@@ -174,8 +174,8 @@ cts-top: place-top
 route-top: cts-top
 	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
-	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/accept_violations.sh,\
-	  TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
+	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/shehnai_desc/route_iterations flow/accept_violations.sh,\
+	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\

@@ -11,7 +11,18 @@ read_db $build/$source.odb
 file mkdir $build/reports
 set drc_report $build/reports/${target}_drc.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+# A level may bound this stage's rounds in a file of its own (ROUTE_ITERATIONS_FILE), read in place
+# of its settings' detail_route_iterations.
+set iterations $detail_route_iterations
+if {[info exists ::env(ROUTE_ITERATIONS_FILE)]} {
+  set handle [open $::env(ROUTE_ITERATIONS_FILE)]
+  set found [regexp -line {^(\d+)} [read $handle] -> iterations]
+  close $handle
+  if {!$found} {
+    error "detailed route: no round count in $::env(ROUTE_ITERATIONS_FILE)"
+  }
+}
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 
 write_db $build/$target.odb
 
