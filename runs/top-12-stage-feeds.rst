@@ -100,3 +100,21 @@ routed. For top-12b the stage's database is the copy that the same script
 had written before the repair (``5_1_global_route_overflow.odb``), which is
 what the committed script writes; the stage was not run again from its
 start to show that.
+
+Stages along the horizontal channel (top-12c, not adopted)
+==========================================================
+
+A trial on top of top-12b held each stage along the horizontal channel
+through its crossing (40 x 8.9 um) instead of along the vertical channel.
+Tree: SS setup 0.0 ps, hold +6.0 ps. Global route, 10 rounds, 27 minutes::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      2477837    487808   19.69%   12 /  1 /  6632
+    M3      2800970    627278   22.40%    1 /  8 /  4742
+    M4      2339274    442106   18.90%    8 /  1 /  2614
+    Total                               28 / 21 / 16730
+
+Worse than top-12b: horizontal overflow took the place of vertical, and the
+worst bin (x = 227 to 259 um, y = 227 to 259 um, 5,865) is where the north
+stage's strip meets the northwest stage's feed buffers at the notch corner.
+The trial was stopped there and its change was not committed.
