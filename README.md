@@ -64,8 +64,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit 37408c1 took 53 minutes on this machine (4 flow threads, empty HOME), mostly the two placements,
-with the mutants running beside them.
+A clean clone of commit 9216e72 passed 10 of 10 steps in 49 minutes on this machine (4 flow threads, empty HOME), mostly the two
+placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
 SPEF per corner), `views-tile` (LEF and Liberty at SS, TT and FF, one session a corner), the same
@@ -78,12 +78,18 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 
 ## Open items
 
-- The top's global route overflows (top-11): 286,267 gcells before rip-up at an adjustment of 0.15,
-  nearly all vertical, in the three channels where two tiles' pins face each other. The horizontal
-  channels across columns 1 and 4 carry 163 to 262 nets against 873 tracks, so the planned channel
-  counts (DR11, DR12) hold, but the vertical channels near the stages run at 80 to 100% of their
-  tracks, and the route through the tiles' edge gcells has no capacity. A full 50-round route has
-  not finished; the top has no detailed route, GDS, extraction, views or sign-off run of its layout.
+- The top's global route overflows: 12,086 after 10 rounds (top-12b), down from 30,230 (top-12a) once
+  each far channel stage got its own buffers on the hub's broadcast and load nets (DR22). What is
+  left sits at the channel stages, whose cells stand in the vertical channel beside the buses; the
+  floor of the west channel's cut is about 400 nets against about 525 tracks. The feeds now cross
+  columns 1 and 4 in the horizontal channels with 393 to 464 nets, over the plan of about 200 (DR11).
+  For the first full pass the flow takes the overflowing route through two rounds of detailed
+  routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
+  rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
+- Changes to `flow/tcl/global_route.tcl` and `flow/tcl/detail_route.tcl` that only the top uses
+  (overflow and round limits) also change inputs of the tile's route stages, so the next whole make
+  reruns the tile from its global route; the tile's stages ran at 6 to 8 threads, so that rerun need
+  not repeat tile-10c exactly.
 - RTL freeze is not declared: the last RTL change (the result merge built in channel order, commit
   37408c1) was called for by the top's global route, and the top is not routed yet.
 - The project's own checks (scan shift, reset state, flat timing, Vt report) ran on placed
