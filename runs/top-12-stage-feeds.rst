@@ -118,3 +118,42 @@ Worse than top-12b: horizontal overflow took the place of vertical, and the
 worst bin (x = 227 to 259 um, y = 227 to 259 um, 5,865) is where the north
 stage's strip meets the northwest stage's feed buffers at the notch corner.
 The trial was stopped there and its change was not committed.
+
+Detailed route and final stage of top-12b (commit a94fb4f)
+==========================================================
+
+Detailed route from the overflowing global route, 11 threads. Its first
+round, in an earlier start with 20 rounds at 7 threads, had covered 40% of
+the die in 35 minutes with 27,414 violations, so that start was stopped and
+the top's rounds now come from ``flow/shehnai_desc/route_iterations``. The
+file holds 2, which the router takes as its last round number, so it ran
+rounds 0, 1 and 2 (the file's comment says two rounds; it is three). 1 h 47 min,
+peak 20.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 59835.
+    [INFO DRT-0199]   Number of violations = 31191.
+    [INFO DRT-0199]   Number of violations = 30963.
+    accept_violations: 27617 router violations left in 5_2_detail_route
+
+The report lists at most 10,000 of a kind: shorts and end-of-line keep-outs
+reach that cap, then metal spacing 2,233, cut shorts 1,788, cut spacing
+1,770, end-of-line spacing 1,611; by layer M3 7,665, M4 7,094, M5 3,622,
+M2 3,070, M6 2,219. Binned by 32.4 um, the most lie at the southwest
+stage's crossing (x = 97 to 162 um, y = 97 to 162 um, 12,041 together), at
+the hub's left edge where the weight store is held (x = 259 to 292 um,
+y = 162 to 227 um, 5,022) and at the east stage's crossing (3,113). Some
+shorts are wires driven into a tile's obstruction at its pin edge
+(``u_tile0`` against ``u_channel_southwest.g_four.far_pair[68]`` on M6).
+
+No ECO round ran (``flow/shehnai_desc/eco_rounds`` holds 0)::
+
+    eco_round: round 1 skipped (0 rounds in flow/shehnai_desc/eco_rounds); 5_4_eco.odb is a copy of 5_2_detail_route.odb
+
+Final stage, extracted at each corner::
+
+    final SS: setup WNS -87.5 ps, TNS -3232.7 ps, hold WNS -57.9 ps, TNS -4011.3 ps
+    final FF: setup WNS 99.8 ps, TNS 0.0 ps, hold WNS -48.6 ps, TNS -4089.1 ps
+
+The development build's top stages were copied into ``build/`` and
+``make views-top`` there found every stage's inputs unchanged up to
+``6_final.odb``, then streamed the GDS and wrote the views.
