@@ -157,3 +157,9 @@ Final stage, extracted at each corner::
 The development build's top stages were copied into ``build/`` and
 ``make views-top`` there found every stage's inputs unchanged up to
 ``6_final.odb``, then streamed the GDS and wrote the views.
+
+.. image:: top-12-route.png
+
+The routed top of top-12b (``make final-top`` picture): the feeds cross
+columns 1 and 4 in the horizontal channels, and the vertical channels at
+x = 129.8, 259.4, 389.0 and 648.2 um carry the tiles' buses.
