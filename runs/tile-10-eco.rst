@@ -176,3 +176,14 @@ netlist written from ``6_final.odb``)::
     SCAN CHECK PASS: 4 chains of desc_tile (543 s)
     XPROP CHECK PASS: desc_tile netlist
     SLVT 23.1% of cells, RVT 54.3%, LVT 22.5%; leakage at TT 185.0 uW; utilization 0.669
+
+Second whole run: SIGNOFF PASS
+==============================
+
+``signoff run signoff/desc_tile.toml -j 4 --record`` on the same build,
+with the record's pending row removed (89 min)::
+
+    SIGNOFF PASS desc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those recorded by the first run, so ``runs/signoff.csv``
+did not change.

@@ -10,7 +10,7 @@ neighbor entries and gradients, and merges the results.
 
 ![Top placement (run top-9): sixteen tiles in the L, the notch at the upper right](runs/top-9-placement.png)
 
-**Status: not signed off.** Both levels are placed at full size and have clock trees. The tile is
+**Status: the tile is signed off (SIGNOFF PASS on tile-10c); the top is not.** Both levels are placed at full size and have clock trees. The tile is
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top's
 global route still overflows (12,086 after 10 rounds in top-12b, down from 30,230 once each far channel
 stage got its own feed buffers), mostly at the channel stages; for this first full pass the flow takes an
@@ -32,7 +32,7 @@ overflowing route on through detailed routing to GDS, without ECO rounds. RTL fr
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); top not routed | tile-10c |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top not run | tile-10c |
-| sign-off | SIGNOFF PASS at both levels | tile: the whole run of tile-10c passed 26 checks and wrote runs/signoff.csv; it failed only on the pending row for the record, which was then removed, and no later whole run shows the verdict yet; top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
