@@ -134,27 +134,33 @@ set annotation_file $report_dir/flat_annotation_${mode}_$corner.rpt
 set stream [open $annotation_file w]
 puts $stream $annotation
 close $stream
-# A driver whose net has no load (an unused product bit) has no wire to annotate and is left out.
+# A driver whose net has no load (an unused product bit, or a clock tree's dummy load cell, about
+# 600 in each routed netlist) has no wire to annotate and is left out. The scan stops at the 1000th
+# driver with a load, since a copy without parasitics has tens of thousands.
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "parasitics: no annotation summary from report_parasitic_annotation"
-} elseif {$unannotated > 1000} {
-  fail "parasitics: $unannotated drivers have no parasitics, see $annotation_file"
 } else {
   set loaded {}
   set dangling 0
   foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
     set pin [get_pins [string trim $name]]
-    set net [get_nets -of_objects $pin]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {[llength $net]} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] || ([llength $net] && [llength [get_ports -quiet -of_objects $net]])} {
       lappend loaded [string trim $name]
+      if {[llength $loaded] >= 1000} {
+        break
+      }
     } else {
       incr dangling
     }
   }
   puts "flat: $unannotated unannotated drivers, $dangling of them without a load"
   if {[llength $loaded]} {
-    fail "parasitics: [llength $loaded] loaded drivers have no parasitics, first [lindex $loaded 0], see $annotation_file"
+    fail "parasitics: [llength $loaded] loaded drivers (or more) have no parasitics, first [lindex $loaded 0], see $annotation_file"
   }
 }
 if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
