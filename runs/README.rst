@@ -299,12 +299,12 @@ stage that the run did not reach.
      - `top-12-stage-feeds.rst`
    * - top-12b
      - shehnai_desc
-     - global route, 10 rounds, no repair; detailed route
-     - -81.9 (global route)
-     - -2,966
-     - -40.6 (SS, global route)
+     - routed (3 rounds, no ECO), GDS, views; sign-off run partly
+     - -87.5 (extracted)
+     - -3,233
+     - -57.9 (SS, extracted)
      - 12,086
-     - 
+     - 27,617 (router)
      - 
      - 235,834 (die)
      - `top-12-stage-feeds.rst`

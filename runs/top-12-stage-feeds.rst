@@ -127,7 +127,7 @@ round, in an earlier start with 20 rounds at 7 threads, had covered 40% of
 the die in 35 minutes with 27,414 violations, so that start was stopped and
 the top's rounds now come from ``flow/shehnai_desc/route_iterations``. The
 file holds 2, which the router takes as its last round number, so it ran
-rounds 0, 1 and 2 (the file's comment says two rounds; it is three). 1 h 47 min,
+rounds 0, 1 and 2 (the comment in the file said two rounds when it ran; it now says three, which makes the stage rerun at the next make). 1 h 47 min,
 peak 20.8 GB::
 
     [INFO DRT-0199]   Number of violations = 59835.
@@ -163,3 +163,66 @@ The development build's top stages were copied into ``build/`` and
 The routed top of top-12b (``make final-top`` picture): the feeds cross
 columns 1 and 4 in the horizontal channels, and the vertical channels at
 x = 129.8, 259.4, 389.0 and 648.2 um carry the tiles' buses.
+
+Sign-off run on top-12b
+=======================
+
+``signoff run signoff/shehnai_desc.toml -j 7 --only`` every check but drc,
+and drc in a run of its own (``-j 3``), both on ``build/`` after the copy.
+Results when the session closed (the run had not ended; clocks, sdc,
+constrained, exceptions, routing, ir, levels and record had not reported,
+and the drc run was still in its windows)::
+
+    PASS  lock, size, design, bench (14 of 14), coverage, mutants
+    FAIL  structure, antenna, gatesim, grid, placement, macros, power,
+          parasitics, corners: each only "nothing fails under the pending
+          row ...: remove the row"; those rows were removed
+    OPEN  equiv, rtl  fail macros: 64 of 4304 macro inputs differ from the
+          synthesised netlist: u_tile9/scan_in[0] ... (the top's scan
+          stitching rewires the tiles' scan inputs)
+    OPEN  crossings   fail other/rst_n: rst_n, reg_rst_n: matches no crossing
+          that an earlier entry has not taken
+    OPEN  lvs         fail shorts: 526 shorts: VDD to VSS to _00041_ ...
+    OPEN  electrical  fail slew/func/SS: 2441 pins over; worst _44366_/A1
+          0.883 ns (at most 0.32)
+    OPEN  slack       setup/func/SS -0.087473 ns (274 of 21178 endpoints,
+          weight store); output_setup/func/SS -0.004609 ns (nbr_ready);
+          hold/func/SS -0.057888 ns, FF -0.048643 ns
+          (u_tile1/res_data[119] to u_channel_southwest.group_data[119])
+
+The pending list now carries these figures.
+
+Flat timing on the routed netlists
+==================================
+
+``make flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF`` (both
+levels' final netlists, every tile copy with the tile's extracted
+parasitics). The first start stopped on its own guard of 1,000 unannotated
+drivers: 9,535 of the 9,615 were the clock trees' dummy load cells
+(``clkload*``), which drive nothing. The guard now counts only drivers with
+a load (commit after a94fb4f). Then::
+
+    flat func SS all setup: WNS -87.5 ps, TNS -3241.0 ps (weight store)
+    flat func SS all hold: WNS -91.8 ps, TNS -10340.6 ps,
+         u_tile0/results/res_valid -> u_channel_southwest.group_valid
+    flat func SS into_tiles setup 63.2 ps, hold 102.7 ps
+    flat func FF all setup: WNS 73.5 ps
+    flat func FF all hold: WNS -65.6 ps, TNS -8532.9 ps,
+         u_tile1/results/res_data[119] -> u_channel_southwest.group_data[119]
+
+Both fail, as they should on this database. Flat hold at the southwest
+stage's result flops is 34 ps (SS) and 17 ps (FF) worse than the top's
+timing on the tile's views. The shift mode had not finished. The guard's
+change has not been run against the flat-timing-bad cases yet.
+
+Diagnosis and next step
+=======================
+
+The remaining overflow and most router violations sit where the channel
+stages' cells stand in the vertical channel beside the tiles' buses, and in
+the weight store held at the hub's left edge. Holding the stages along the
+horizontal channel moved the overflow rather than removing it (top-12c).
+Next: spread each stage over both arms of its crossing, or split it so
+that its flops sit nearer the tiles they feed; give the weight store more
+room; repair hold at the southwest stage (its result flops' clock against
+the tiles' launch); then route with more rounds and the ECO rounds on.
