@@ -22,7 +22,7 @@ overflowing route on through detailed routing to GDS, without ECO rounds. RTL fr
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top not routed | tile-10c |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top first pass, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps | tile-10c, top-12b |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -30,8 +30,8 @@ overflowing route on through detailed routing to GDS, without ECO rounds. RTL fr
 | throughput schedule | c1 + c2 per slot | 25 + 53 | `tools/gen_schedule.py` |
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
-| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); top not routed | tile-10c |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top not run | tile-10c |
+| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top not yet reported | tile-10c |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top not yet judged (its sign-off run had not reached ir) | tile-10c |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
@@ -92,9 +92,10 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   not repeat tile-10c exactly.
 - RTL freeze is not declared: the last RTL change (the result merge built in channel order, commit
   37408c1) was called for by the top's global route, and the top is not routed yet.
-- The project's own checks (scan shift, reset state, flat timing, Vt report) ran on placed
-  netlists only; on those, flat timing failed by the weight store path that top-9 has since fixed,
-  and by 0.5 ps of hold at FF with ideal clocks. `make signoff` has not been run whole.
+- Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
+  flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
+  (hold -65.6 ps), its shift mode had not finished, and the top's scan shift, reset state and Vt
+  report have not run on the routed top. `make signoff` has not been run whole.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
