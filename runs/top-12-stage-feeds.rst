@@ -169,8 +169,8 @@ Sign-off run on top-12b
 
 ``signoff run signoff/shehnai_desc.toml -j 7 --only`` every check but drc,
 and drc in a run of its own (``-j 3``), both on ``build/`` after the copy.
-Results when the session closed (the run had not ended; clocks, sdc,
-constrained, exceptions, routing, ir, levels and record had not reported,
+Results when the session closed (the run had not ended; routing, ir,
+levels and record had not reported,
 and the drc run was still in its windows)::
 
     PASS  lock, size, design, bench (14 of 14), coverage, mutants
@@ -190,7 +190,17 @@ and the drc run was still in its windows)::
           hold/func/SS -0.057888 ns, FF -0.048643 ns
           (u_tile1/res_data[119] to u_channel_southwest.group_data[119])
 
+    FAIL  exceptions, constrained, sdc: only their pending rows (removed)
+    OPEN  clocks      fail port_skew/func/SS/clk: 0.047822 ns (at most 0.0444),
+          20 of 576 port registers over
+
 The pending list now carries these figures.
+
+``make vt-report`` part for the top on ``6_final.odb``: SLVT 14.7%, RVT
+55.8%, LVT 29.6% of its own 46,858 cells; TT leakage 129.0 uW of its own
+cells, 3,089.0 uW with the sixteen tiles at 185.0 uW each; utilization
+beside the macros 0.117 (the check passes). This is the routed top's Vt
+baseline, from a database that still misses timing.
 
 Flat timing on the routed netlists
 ==================================
@@ -212,7 +222,7 @@ a load (commit after a94fb4f). Then::
 
 Both fail, as they should on this database. Flat hold at the southwest
 stage's result flops is 34 ps (SS) and 17 ps (FF) worse than the top's
-timing on the tile's views. The shift mode had not finished. The guard's
+timing on the tile's views. Shift at FF had not finished. The guard's
 change has not been run against the flat-timing-bad cases yet.
 
 Diagnosis and next step

@@ -30,7 +30,7 @@ overflowing route on through detailed routing to GDS, without ECO rounds. RTL fr
 | throughput schedule | c1 + c2 per slot | 25 + 53 | `tools/gen_schedule.py` |
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
-| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top not yet reported | tile-10c |
+| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top not yet judged (its sign-off run had not reached ir) | tile-10c |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
 
@@ -94,8 +94,9 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   37408c1) was called for by the top's global route, and the top is not routed yet.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
-  (hold -65.6 ps), its shift mode had not finished, and the top's scan shift, reset state and Vt
-  report have not run on the routed top. `make signoff` has not been run whole.
+  (hold -65.6 ps), shift at SS fails on the same hold path, shift at FF had not finished; the routed top's Vt
+  baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and its scan shift
+  and reset-state check have not run. `make signoff` has not been run whole.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
