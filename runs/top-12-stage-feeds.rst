@@ -222,7 +222,7 @@ a load (commit after a94fb4f). Then::
 
 Both fail, as they should on this database. Flat hold at the southwest
 stage's result flops is 34 ps (SS) and 17 ps (FF) worse than the top's
-timing on the tile's views. Shift at FF had not finished. The guard's
+timing on the tile's views. The guard's
 change has not been run against the flat-timing-bad cases yet.
 
 Diagnosis and next step

@@ -94,7 +94,7 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   37408c1) was called for by the top's global route, and the top is not routed yet.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
-  (hold -65.6 ps), shift at SS fails on the same hold path, shift at FF had not finished; the routed top's Vt
+  (hold -65.6 ps), shift fails on the same hold paths; the routed top's Vt
   baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and its scan shift
   and reset-state check have not run. `make signoff` has not been run whole.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
