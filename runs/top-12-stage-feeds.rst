@@ -169,7 +169,7 @@ Sign-off run on top-12b
 
 ``signoff run signoff/shehnai_desc.toml -j 7 --only`` every check but drc,
 and drc in a run of its own (``-j 3``), both on ``build/`` after the copy.
-Results when the session closed (the run had not ended; routing, ir,
+Results when the session closed (the run had not ended; routing,
 levels and record had not reported,
 and the drc run was still in its windows)::
 
@@ -190,7 +190,8 @@ and the drc run was still in its windows)::
           hold/func/SS -0.057888 ns, FF -0.048643 ns
           (u_tile1/res_data[119] to u_channel_southwest.group_data[119])
 
-    FAIL  exceptions, constrained, sdc: only their pending rows (removed)
+    FAIL  exceptions, constrained, sdc, ir: only their pending rows (removed;
+          ir is static with ideal supplies over the 45 M9 pin shapes a net)
     OPEN  clocks      fail port_skew/func/SS/clk: 0.047822 ns (at most 0.0444),
           20 of 576 port registers over
 
@@ -222,8 +223,9 @@ a load (commit after a94fb4f). Then::
 
 Both fail, as they should on this database. Flat hold at the southwest
 stage's result flops is 34 ps (SS) and 17 ps (FF) worse than the top's
-timing on the tile's views. The guard's
-change has not been run against the flat-timing-bad cases yet.
+timing on the tile's views. ``make flat-timing-bad`` after the guard's change rejects every bad input
+(missing tile netlist, unlinked tile, a copy without parasitics: "1000
+loaded drivers (or more) have no parasitics", outputs without delays).
 
 Diagnosis and next step
 =======================
