@@ -191,7 +191,7 @@ and the drc run was still in its windows)::
           (u_tile1/res_data[119] to u_channel_southwest.group_data[119])
 
     FAIL  exceptions, constrained, sdc, ir: only their pending rows (removed;
-          ir: VDD 1.28% (8.98 mV), static with ideal supplies over the 45 M9
+          ir: VDD 1.28% (8.98 mV), VSS 2.01%, static with ideal supplies over the 45 M9
           pin shapes a net)
     OPEN  clocks      fail port_skew/func/SS/clk: 0.047822 ns (at most 0.0444),
           20 of 576 port registers over

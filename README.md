@@ -31,7 +31,7 @@ overflowing route on through detailed routing to GDS, without ECO rounds. RTL fr
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
