@@ -169,8 +169,9 @@ Sign-off run on top-12b
 
 ``signoff run signoff/shehnai_desc.toml -j 7 --only`` every check but drc,
 and drc in a run of its own (``-j 3``), both on ``build/`` after the copy.
-Results when the session closed (the run had not ended; routing,
-levels and record had not reported,
+Results of that run (SIGNOFF FAIL shehnai_desc: 7 passed; routing open
+with the router's violations, e.g. 633 V2 and 605 V3 cut shorts; levels
+failed only on its pending row, which was removed; record open;
 and the drc run was still in its windows)::
 
     PASS  lock, size, design, bench (14 of 14), coverage, mutants
