@@ -75,17 +75,13 @@ scheme = "qualified"
 from = ["u_reg_port.read_hold*"]
 reason = "loaded in clk at the edge that raises the acknowledge level and held until the request falls; reg_clk copies it on the synchronized acknowledge"
 
+# Crossings are searched in func only (shift only shifts the chains), so the resets need no
+# entry for shift: one that matched nothing failed the check on top-12b.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through two-flop synchronizers in each clock that they reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are links of the scan chains and carry scan data"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
