@@ -229,6 +229,21 @@ timing on the tile's views. ``make flat-timing-bad`` after the guard's change re
 (missing tile netlist, unlinked tile, a copy without parasitics: "1000
 loaded drivers (or more) have no parasitics", outputs without delays).
 
+Scan shift on the routed top
+============================
+
+``tools/check_scan.py --level shehnai_desc`` on the netlist written from
+top-12b's ``6_final.odb``, with the routed tile's netlist in every copy
+(Verilator, 2 threads): the trace finds 9 chains (8 on ``clk`` through 6 to
+9 tile chains each, 1 on ``reg_clk``), 131,398 flops; every chain shifts its
+pattern through without a mismatch::
+
+    shift: 17597 shift cycles, build 1310 s, run 44 s
+    chain 0: length 17285, 313 bits compared, 0 mismatches: pass
+    ...
+    chain 8: length 89, 17509 bits compared, 0 mismatches: pass
+    SCAN CHECK PASS: 9 chains of shehnai_desc (1419 s)
+
 Diagnosis and next step
 =======================
 

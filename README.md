@@ -95,8 +95,9 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
   (hold -65.6 ps), shift fails on the same hold paths; the routed top's Vt
-  baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and its scan shift
-  and reset-state check have not run. `make signoff` has not been run whole.
+  baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and the scan shift passes
+  through all 9 chains of its routed netlist (runs/top-12-stage-feeds.rst). The reset-state check runs
+  on the top's RTL and the tile's netlist; the top's gate netlist has no four-state run. `make signoff` has not been run whole.
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not.
 - Six lanes would come nearer the planned cell count, but the schedule and the accumulator partition
