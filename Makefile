@@ -179,11 +179,11 @@ route-top: cts-top
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
+	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TOP)/5_4_eco.spef,$(TOP)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
 	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  ECO_FROM=5_4_eco ECO_TO=5_6_eco TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
+	  ECO_FROM=5_4_eco ECO_TO=5_6_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
 
 final-top: route-top
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_6_eco.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/final.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\

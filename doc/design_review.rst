@@ -280,5 +280,28 @@ Change called for by the top's global route
        feeds now cross columns 1 and 4 in the horizontal channels, with 393
        to 464 nets against the plan of about 200, which DR11 records.
      - Cut counts and global route in run top-12b (218 nets at that cut,
-       12,086 of overflow); sign-off's equivalence check of the routed top,
-       which has not run yet.
+       12,086 of overflow); sign-off's equivalence check of the routed
+       top-12b, which proved all 293 outputs and 8,502 registers and is
+       open only on the tiles' scan inputs that the top's stitching rewires.
+   * - DR23
+     - serious
+     - With every stage's flops held in the vertical channel at its
+       crossing, the southwest crossing held 5,132 of top-12b's 12,086
+       global-route overflow and 12,041 of its 27,617 router violations,
+       at the broadcast pins of tiles 6 and 7 beside the stage's 391 flops.
+       The lower channel across column 1 carried 464 nets, the southwest
+       group's 129-wire result bus among them, and the channel that tiles
+       2 and 3 face carried the 130 force wires beside the south stage's
+       buses.
+     - Each stage is held in a box off its tiles' pins: the southwest and
+       east stages in the horizontal channel on the hub side of their
+       crossing, the south stage in the hub above it. The southwest group's
+       result bus is ORed with the northwest group's beside the northwest
+       stage (RTL: ``u_west_merge``, no register changes), and the force
+       pins leave at the mouth of the channel under the hub's left edge,
+       which no tile's pins face.
+     - Global route of runs top-13a and top-13c (6,786 and 4,585 of
+       overflow; the south crossing clear); the bench on the new RTL (14 of
+       14); sign-off's equivalence and rtl checks of the routed top, not run
+       on top-13c yet. The overflow left at the southwest crossing is open
+       (DR11).

@@ -69,7 +69,7 @@ Pins
      - west
      - the neighbor feed and the control bus
    * - ``force_*``
-     - south
+     - south, x = 254.4 to 264.4 µm (the channel at x = 2P)
      - the force reduction
 
 Pins on the vertical edges are on M4 and M6, and pins on the horizontal

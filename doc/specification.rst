@@ -103,9 +103,11 @@ of them, each placed at a corner of the hub and serving the tiles around it:
 
 Every ``bc_*``, ``res_sel`` and ``ld_*`` path goes through exactly one stage
 register. On the way back each stage ORs the results of its tiles into a
-group register, and the hub ORs the five groups into the merge register. A
-plain OR is enough because a tile holds ``res_data`` at zero while
-``res_valid`` is low. A result therefore reaches the output queue two cycles
+group register. The southwest group's register output is ORed with the
+northwest group's beside the northwest stage (``u_west_merge``), so that one
+west bus crosses column 1, and the hub ORs the four buses into the merge
+register. A plain OR is enough because a tile holds ``res_data`` at zero
+while ``res_valid`` is low, and one tile is selected at a time. A result therefore reaches the output queue two cycles
 later than with a single hub merge. The sequencer still reserves one queue
 entry when it issues a result step (DR5), since nothing between the issue
 and the queue can stall. It holds the first pass-2 words for the last
@@ -1218,8 +1220,17 @@ that a group of tiles shares are:
      - 397, about 199 per horizontal channel
 
 The two horizontal channels of each far column pair are the most crowded
-part of the top. They stay near the 200-wire plan and under half of the M4
-and M6 tracks.
+part of the top. As built, each far stage gets its own copy of the hub's
+broadcast and load bus (DR22), so the counts are higher than planned: in run
+top-13c the channel at y = P carries 340 nets across column 1 and 385 across
+column 4, and the channel at y = 2P carries 447 across column 1, of the 873
+tracks that M2, M4 and M6 give a 10 µm channel (DR11 stays open).
+
+Stage flops stand off the tile pins: the southwest and east stages in the
+channel at y = P on the hub side of their crossing, the south stage in the
+hub above its crossing, and the northwest and north stages in the vertical
+channel beside row 2. The x = 2P channel beside row 0 faces no tile pins
+and carries the force bus to the south edge.
 
 Pins
 ----
@@ -1236,7 +1247,7 @@ Pins
    * - ``grad_*``
      - notch, left edge, just above the elbow
    * - ``force_*``
-     - south, at the mouth of the x = 3P channel
+     - south, at the mouth of the x = 2P channel, under the hub's left edge
    * - ``clk``, ``rst_n``
      - notch, lower edge, at the elbow
    * - tile pins

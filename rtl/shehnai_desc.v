@@ -267,16 +267,26 @@ load_dist u_load_dist (
 );
 
 // RESULTS
+// The southwest group's bus joins the northwest group's beside the northwest stage, so that one
+// result bus crosses column 1, in the channel below row 2, instead of one in each channel.
+wire [127:0] west_data;
+
+result_or2 u_west_merge (
+    .a (group_data[127:0]),
+    .b (group_data[255:128]),
+    .y (west_data)
+);
+
 result_merge #(
-    .GROUPS          (GROUPS),
+    .GROUPS          (GROUPS - 1),
     .DESC_ADDR_BITS  (DESC_ADDR_BITS),
     .FORCE_ADDR_BITS (FORCE_ADDR_BITS)
 ) u_result_merge (
     .clk         (clk),
     .rst_n       (merge_reset_n),
     .port_open   (port_open),
-    .group_valid (group_valid),
-    .group_data  (group_data),
+    .group_valid ({group_valid[GROUPS-1:2], |group_valid[1:0]}),
+    .group_data  ({group_data[128*GROUPS-1:256], west_data}),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
     .desc_data   (desc_data),

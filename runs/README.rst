@@ -308,3 +308,36 @@ stage that the run did not reach.
      - 
      - 235,834 (die)
      - `top-12-stage-feeds.rst`
+   * - top-13a
+     - shehnai_desc
+     - global route, 10 rounds (detailed route in progress)
+     - -1.1 (clock tree)
+     - -1.4
+     - 5.2
+     - 6,786
+     - 
+     - 45,882
+     - 
+     - `top-13-stage-boxes.rst`
+   * - top-13b
+     - shehnai_desc
+     - global route, 10 rounds
+     - -28.9 (clock tree)
+     - -28.9
+     - 5.6
+     - 7,354
+     - 
+     - 45,459
+     - 
+     - `top-13-stage-boxes.rst`
+   * - top-13c
+     - shehnai_desc
+     - global route, 10 rounds (detailed route in progress)
+     - -60.6 (clock tree)
+     - -6,680
+     - 5.0
+     - 4,585
+     - 
+     - 45,285
+     - 
+     - `top-13-stage-boxes.rst`

@@ -22,34 +22,52 @@ set tile_slots {
 set hub_slots {{2 1} {3 1}}
 
 # CHANNEL STAGES
-# stage {column row}: placed in the vertical channel left of column, centred on the channel below row.
-# Each stage sits in the vertical channel that its tiles' pins face, so only the hub side of its
-# paths (the broadcast and load bus in, the merged result out) crosses a column; the tiles' own
-# result buses (128 wires each) stay in that channel.
+# stage {x0 y0 x1 y1}: box in um where the stage's flops are held through global placement.
+# The southwest and east stages lie in the horizontal channel on the hub side of their crossing, and
+# the south stage in the hub above its crossing, so that no stage cell stands beside the pins of the
+# tiles they serve: in the first full pass, with every stage in the vertical channel, the router's
+# violations gathered where the stage cells met the row-1 tiles' broadcast pins.
+# The northwest and north stages stay in the vertical channel beside row 2, whose lower stretch their
+# tiles do not use.
 set channel_stages {
-  u_channel_southwest {1 1}
-  u_channel_northwest {1 2}
-  u_channel_north     {2 2}
-  u_channel_south     {3 1}
-  u_channel_east      {5 1}
+  u_channel_southwest {135.40 120.15 185.40 129.06}
+  u_channel_northwest {125.34 239.20 134.24 279.20}
+  u_channel_north     {254.94 239.20 263.84 279.20}
+  u_channel_south     {374.00 130.14 404.00 145.26}
+  u_channel_east      {592.60 120.15 642.60 129.06}
 }
-set channel_stage_reach 20.0         ;# stretch of channel above and below the centre
+
+# STAGE RESULTS
+# stage {x0 y0 x1 y1}: box in um that holds a stage's result flops apart from its other flops.
+# The southwest stage's results go north to the west merge, so its result flops stand in the
+# vertical channel beside row 1 and not in the stage's box, whose west end the broadcast and load
+# bus and the register port already fill.
+set stage_results {
+  u_channel_southwest {125.34 150.00 134.24 230.00}
+}
 
 # STAGE FEEDS
 # stage {x0 y0 x1 y1}: box in um at the hub corner where the stage's own buffers on the hub's shared
 # broadcast and load nets are held, facing the horizontal channel that leads to the stage.
 set stage_feeds {
-  u_channel_southwest {258.0 126.0 270.0 138.0}
+  u_channel_southwest {266.0 126.0 278.0 138.0}
   u_channel_northwest {266.0 238.0 278.0 250.0}
   u_channel_east      {508.0 126.0 520.0 138.0}
 }
 set stage_feed_nets {hub_weight* hub_bias* hub_sched* hub_stall hub_load_kind hub_load_beat* hub_load_data*}
 set stage_feed_buffer BUFx4_ASAP7_75t_R
 
+# MERGE BLOCKS
+# unit {x0 y0 x1 y1}: box in um that holds a kept merge module's gates through global placement.
+# The west merge stands in the channel below row 2, east of the northwest stage's crossing.
+set merge_blocks {
+  u_west_merge {135.40 249.75 165.40 258.66}
+}
+
 # HUB BLOCKS
 # unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement
 set hub_blocks {
-  u_weight_store {2.0 1.2 2.5 1.8}
+  u_weight_store {2.06 1.2 2.6 1.8}
 }
 
 # PINS

@@ -119,9 +119,10 @@ place_edge_pins $register $horizontal_pin_layers 0 [expr {$side + $m}] 0 [expr {
 place_edge_pins $feed $horizontal_pin_layers 0 [expr {$pitch + $side + $m}] 0 [expr {2 * $pitch - $m}] {1 0} $pin_length
 place_edge_pins $test $horizontal_pin_layers 0 [expr {2 * $pitch + $side + $m}] 0 [expr {3 * $pitch - $m}] {1 0} $pin_length
 
-# Pair forces leave the south edge at the mouth of the channel beside the hub.
-set force_x0 [expr {2 * $pitch + $tile_offset + $side + $m}]
-set force_x1 [expr {3 * $pitch + $tile_offset - $m}]
+# Pair forces leave the south edge at the mouth of the channel under the hub's left edge, which no
+# tile's pins face. At the mouth of the next channel east they ran beside the south stage's buses.
+set force_x0 [expr {$pitch + $tile_offset + $side + $m}]
+set force_x1 [expr {2 * $pitch + $tile_offset - $m}]
 place_edge_pins [port_names $south_pins] $vertical_pin_layers $force_x0 0 $force_x1 0 {0 1} $pin_length
 
 # Clock, reset and descriptor pins sit on the notch's lower edge above the hub, clock at the elbow.
@@ -144,10 +145,11 @@ if {[llength $unplaced]} {
 source flow/tcl/scan_swap.tcl
 
 # HELD CELLS
-# Cells whose names start with prefix are spread evenly over the rows of a box, with a gap
+# Cells whose names start with prefix, or match pattern if one is given, and do not match exclude,
+# are spread evenly over the rows of a box, with a gap
 # between neighbours, and held (FIRM) through the first global placement. Boxes are in um.
 set dbu [$block getDbUnitsPerMicron]
-proc hold_cells {prefix x0 y0 x1 y1} {
+proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
   global dbu
   set block [ord::get_db_block]
   set cell_gap [expr {round(0.54 * $dbu)}]
@@ -161,7 +163,10 @@ proc hold_cells {prefix x0 y0 x1 y1} {
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     # Only the unit's own cells: cells of a module kept inside it (a name with '/') are placed freely.
-    if {[string match "$prefix.*" [$inst getName]] && [string first / [$inst getName]] < 0} {
+    set name [$inst getName]
+    if {($pattern ne "" ? [string match $pattern $name] :
+         [string match "$prefix.*" $name] && [string first / $name] < 0) &&
+        ($exclude eq "" || ![string match $exclude $name])} {
       lappend members $inst
     } elseif {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -298,15 +303,24 @@ foreach {stage box} $stage_feeds {
 }
 
 # CHANNEL STAGES
-# Each stage of channel registers is held in the channel that its tiles face (settings give the
-# slot). A placement region
-# would do the same, but global placement diverges on regions this narrow beside the tiles
-# (GPL-0304).
-foreach {stage centre} $channel_stages {
-  lassign $centre column row
-  set x0 [expr {$column * $pitch - $pitch + $tile_offset + $side + $macro_halo}]
-  set x1 [expr {$column * $pitch + $tile_offset - $macro_halo}]
-  hold_cells $stage $x0 [expr {$row * $pitch - $channel_stage_reach}] $x1 [expr {$row * $pitch + $channel_stage_reach}]
+# Each stage of channel registers is held in its box from the settings. A placement region would do
+# the same, but global placement diverges on regions this narrow beside the tiles (GPL-0304).
+foreach {stage box} $channel_stages {
+  lassign $box x0 y0 x1 y1
+  if {[dict exists $stage_results $stage]} {
+    hold_cells $stage $x0 $y0 $x1 $y1 "" "$stage.group_*"
+    lassign [dict get $stage_results $stage] x0 y0 x1 y1
+    hold_cells ${stage}_results $x0 $y0 $x1 $y1 "$stage.group_*"
+  } else {
+    hold_cells $stage $x0 $y0 $x1 $y1
+  }
+}
+
+# MERGE BLOCKS
+# The gates of a kept merge module, held where the merged buses meet.
+foreach {unit box} $merge_blocks {
+  lassign $box x0 y0 x1 y1
+  hold_cells $unit $x0 $y0 $x1 $y1 "$unit/*"
 }
 
 # HUB BLOCKS

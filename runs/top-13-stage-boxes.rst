@@ -1,0 +1,129 @@
+======================================================================
+top-13: channel stages off the tile pins; one west result bus
+======================================================================
+
+Runs of the top on the views of tile-10c, from the floorplan stage, each in
+a development build with the synthesized netlist of top-12b (top-13a and
+top-13b) or a new one (top-13c). The congestion figures bin the global
+route's congestion report by 32.4 um; "at capacity 0" counts overflow in
+gcells with no track left, most of them at the tile pins.
+
+Where top-12b overflowed
+========================
+
+The 12,086 overflow of top-12b sat at three crossings: the southwest
+(5,132 in the four bins around x = 129.8 um, y = 124.6 um), the east (4,523)
+and the south (1,737). Its detailed route left 12,041 of its 27,617
+violations at the southwest crossing, most of them at x = 120 to 140 um,
+y = 130 to 140 um: the broadcast pins of tiles 6 and 7, which start just
+above the crossing, beside the stage's 391 flops, which were held in the
+vertical channel at y = 109.6 to 149.6 um.
+
+Stage boxes (top-13a, top-13b)
+==============================
+
+Each stage is now held in a box in um (``channel_stages`` in the top's
+settings) instead of a stretch of its vertical channel. The southwest and
+east stages stand in the horizontal channel on the hub side of their
+crossing, the south stage in the hub above its crossing, so that no stage
+flop stands beside the tile pins; the northwest and north stages keep their
+place beside row 2. The weight store's box moves 8 um right, off the
+channel along the hub's left edge.
+
+top-13a: southwest box x = 135.4 to 185.4 um, east box x = 592.6 to
+642.6 um. top-13b: both boxes 80 um long and a larger store box
+(y = 1.1 to 1.9 pitches).
+
+::
+
+                           top-12b   top-13a   top-13b
+    tree, SS setup (ps)       -1.1      -1.1     -28.9
+    tree, SS hold (ps)         5.1       5.2       5.6
+    cells                   46,858    45,882    45,459
+    overflow (10 rounds)    12,086     6,786     7,354
+      southwest crossing     5,132     3,651     3,338
+      east crossing          4,523     1,322     1,390
+      south crossing         1,737     1,535     1,613
+      hub left edge            488        46       523
+    route runtime (min)         44        47        34
+
+top-13a (``[INFO GRT-0096] Final congestion report``)::
+
+    M2    2477206   471783   19.04%   6 / 1 / 2323
+    M3    2800970   602222   21.50%   2 / 4 / 2766
+    M4    2339274   408763   17.47%   6 / 0 /  544
+    M5    2133705   338302   15.86%   2 / 5 /  680
+    M6    1609524   174838   10.86%   3 / 0 /  247
+    M7    1410276   135654    9.62%   0 / 3 /  226
+    Total                             19 / 13 / 6786
+
+The east crossing lost two thirds of its overflow. At the southwest
+crossing the overflow moved to the west end of the stage's box (x = 135 to
+160 um in the horizontal channel, 100 to 150 in each 5 um bin) and to the
+pins of tile 1 beside it, at capacity 0: the channel there carries the
+stage's 262 broadcast and load outputs westward, its 129 result flops' input
+and output, and the register port's 84 wires from the west pins. The larger
+boxes of top-13b did not help, and its larger store box raised the hub's
+left edge again. The south crossing hardly changed: the x = 389.0 um
+channel carries the south stage's buses and, down to the south edge, the
+130 force pins' wires.
+
+One west result bus, force pins moved (top-13c)
+===============================================
+
+On top of top-13a:
+
+- RTL (``rtl/shehnai_desc.v``): the southwest group's result bus is ORed
+  with the northwest group's in a kept ``result_or2`` (``u_west_merge``),
+  and the hub merges four buses instead of five. Each tile holds
+  ``res_data`` at zero while its ``res_valid`` is low and one tile is
+  selected at a time, so the function is unchanged; every register stays.
+  Called for by top-13a's route: the lower channel across column 1 carried
+  460 nets, the southwest group's 129-wire result bus among them, and its
+  overflow sat at the west end of the stage box.
+- The southwest stage's result flops are held in the vertical channel beside
+  row 1 (y = 150 to 230 um), on their way to the merge, which is held in the
+  channel below row 2 just east of the northwest crossing.
+- The force pins move to the mouth of the channel at x = 2P, under the hub's
+  left edge, which no tile's pins face (0 nets crossed it in top-13a),
+  from the channel at x = 3P that tiles 2 and 3 face.
+- The southwest feed box moves 8 um right, off the crossing that the force
+  wires now pass.
+
+The bench passes on the new RTL (``signoff run --only bench``, 14 of 14,
+335.25 cycles per atom). Synthesis: 45,285 cells after the tree.
+
+Tree: SS setup -60.6 ps, TNS -6,680 ps, hold +5.0 ps; FF hold +4.4 ps. The
+setup misses are the ``force_ready`` input into the force queue's head
+registers (444 ps of input delay, then 150 ps of wire to the queue), which
+now sits further from the force pins.
+
+Global route, 10 rounds, 69 minutes::
+
+    M2    2477240   504258   20.36%   4 / 0 /  502
+    M3    2800970   726001   25.92%   1 / 7 / 2551
+    M4    2339274   399707   17.09%   4 / 1 /  209
+    M5    2133705   356670   16.72%   1 / 3 /  886
+    M6    1609524   161870   10.06%   2 / 0 /   91
+    M7    1410276   136890    9.71%   0 / 3 /  346
+    Total                             12 / 14 / 4585
+
+::
+
+                           top-13a   top-13c
+    overflow                 6,786     4,585
+      southwest crossing     3,651     2,958
+      east crossing          1,322     1,279
+      south crossing         1,535         0
+      hub left edge             46        17
+    lower channel, col 1       460       340 nets
+    upper channel, col 1       447       447 nets
+    west channel beside row 1  196       333 nets
+    x = 389.0 beside row 0     333       203 nets
+
+The south crossing is clear. At the southwest crossing the overflow moved up
+into the vertical channel beside row 1 (985 and 867 in the bins at
+y = 129.6 to 162 um): the result flops were held at y = 150 to 230 um,
+beside the broadcast pins of tiles 6 and 7 (y = 131 to 167 um), and the
+channel there now carries the far pair's bus down to the crossing and the
+merged bus back up.

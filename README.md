@@ -12,9 +12,11 @@ neighbor entries and gradients, and merges the results.
 
 **Status: the tile is signed off (SIGNOFF PASS on tile-10c); the top is not.** Both levels are placed at full size and have clock trees. The tile is
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top's
-global route still overflows (12,086 after 10 rounds in top-12b, down from 30,230 once each far channel
-stage got its own feed buffers), mostly at the channel stages; for this first full pass the flow takes an
-overflowing route on through detailed routing to GDS, without ECO rounds. RTL freeze has not been declared.
+global route still overflows: 4,585 after 10 rounds in top-13c, down from 12,086 (top-12b) and 30,230 (top-12a), once
+each far channel stage got its own feed buffers, the stages were held off the tile pins, the southwest and northwest
+result buses were merged into one west bus, and the force pins moved to a channel that no tile faces; what is left
+sits at the southwest crossing. The flow takes an overflowing route on through detailed routing to GDS, without ECO
+rounds. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -78,11 +80,12 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 
 ## Open items
 
-- The top's global route overflows: 12,086 after 10 rounds (top-12b), down from 30,230 (top-12a) once
-  each far channel stage got its own buffers on the hub's broadcast and load nets (DR22). What is
-  left sits at the channel stages, whose cells stand in the vertical channel beside the buses; the
-  floor of the west channel's cut is about 400 nets against about 525 tracks. The feeds now cross
-  columns 1 and 4 in the horizontal channels with 393 to 464 nets, over the plan of about 200 (DR11).
+- The top's global route overflows: 4,585 after 10 rounds (top-13c), down from 12,086 (top-12b) and
+  30,230 (top-12a) through DR22 and DR23. What is left sits at the southwest crossing, where that
+  stage's result flops were held beside the broadcast pins of tiles 6 and 7 and the vertical channel
+  beside row 1 carries the far pair's result bus down and the merged bus back up
+  (runs/top-13-stage-boxes.rst). The feeds cross columns 1 and 4 in the horizontal channels with 340
+  to 447 nets, over the plan of about 200 (DR11).
   For the first full pass the flow takes the overflowing route through two rounds of detailed
   routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
   rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
