@@ -1292,6 +1292,35 @@ the floorplan and stitched by placement, so chains follow the layout:
 
 * The top has nine chains, eight on ``clk`` and one on ``reg_clk``. Each
   tile has four, which become links of the top's ``clk`` chains.
+* The links through the tiles are fixed in the top's RTL, so that the tiles'
+  scan inputs are the same in the RTL and the layout. Each ``clk`` chain
+  enters through a head register (``scan_head``) beside its ``scan_in`` pin,
+  runs through the four chains of two facing tiles, and then through the
+  top's own flops, which placement stitches, to ``scan_out``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - 0
+       - 1
+       - 2
+       - 3
+       - 4
+       - 5
+       - 6
+       - 7
+     * - Tiles
+       - T13, T14
+       - T10, T11
+       - T6, T7
+       - T0, T1
+       - T12, T15
+       - T2, T3
+       - T8, T9
+       - T4, T5
+
+  Each ``clk`` chain then holds 16,414 or 16,415 flops, the head included.
 * A chain never mixes clock domains and never ends on the first stage of a
   synchronizer. The stages of a synchronizer stay together, in order.
 * In shift mode the reset synchronizers are links of the chains and carry

@@ -96,6 +96,7 @@ wire [2047:0]         res_data;
 wire [GROUPS-1:0]     group_valid;
 wire [128*GROUPS-1:0] group_data;
 wire [63:0]   tile_scan_out;
+reg  [7:0]    scan_head;
 
 reg           core_reset_n;
 reg           store_reset_n;
@@ -430,13 +431,24 @@ channel_stage #(.TILES(4)) u_channel_east (
     .group_data     (group_data[639:512])
 );
 
+// SCAN LINKS
+// Each clk chain enters through a head register beside its scan_in pin and runs through the four
+// chains of two facing tiles, in the order below; layout stitches the top's own flops behind the
+// second tile, up to scan_out. The links stand here so that the tiles' scan inputs are the same in
+// the RTL and in the layout.
+//   chain 0: T13, T14   chain 1: T10, T11   chain 2: T6, T7    chain 3: T0, T1
+//   chain 4: T12, T15   chain 5: T2, T3     chain 6: T8, T9    chain 7: T4, T5
+always @(posedge clk) begin
+    scan_head <= scan_in[7:0];
+end
+
 // TILES
 desc_tile u_tile0 (
     .clk       (clk),
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[2:0], scan_head[3]}),
     .scan_out  (tile_scan_out[3:0]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -456,7 +468,7 @@ desc_tile u_tile1 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[6:4], tile_scan_out[3]}),
     .scan_out  (tile_scan_out[7:4]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -476,7 +488,7 @@ desc_tile u_tile2 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[10:8], scan_head[5]}),
     .scan_out  (tile_scan_out[11:8]),
     .bc_weight (bc_weight[383:288]),
     .bc_bias   (bc_bias[47:36]),
@@ -496,7 +508,7 @@ desc_tile u_tile3 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[14:12], tile_scan_out[11]}),
     .scan_out  (tile_scan_out[15:12]),
     .bc_weight (bc_weight[383:288]),
     .bc_bias   (bc_bias[47:36]),
@@ -516,7 +528,7 @@ desc_tile u_tile4 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[18:16], scan_head[7]}),
     .scan_out  (tile_scan_out[19:16]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -536,7 +548,7 @@ desc_tile u_tile5 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[22:20], tile_scan_out[19]}),
     .scan_out  (tile_scan_out[23:20]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -556,7 +568,7 @@ desc_tile u_tile6 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[26:24], scan_head[2]}),
     .scan_out  (tile_scan_out[27:24]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -576,7 +588,7 @@ desc_tile u_tile7 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[30:28], tile_scan_out[27]}),
     .scan_out  (tile_scan_out[31:28]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -596,7 +608,7 @@ desc_tile u_tile8 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[34:32], scan_head[6]}),
     .scan_out  (tile_scan_out[35:32]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -616,7 +628,7 @@ desc_tile u_tile9 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[38:36], tile_scan_out[35]}),
     .scan_out  (tile_scan_out[39:36]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -636,7 +648,7 @@ desc_tile u_tile10 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[42:40], scan_head[1]}),
     .scan_out  (tile_scan_out[43:40]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),
@@ -656,7 +668,7 @@ desc_tile u_tile11 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[46:44], tile_scan_out[43]}),
     .scan_out  (tile_scan_out[47:44]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),
@@ -676,7 +688,7 @@ desc_tile u_tile12 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[50:48], scan_head[4]}),
     .scan_out  (tile_scan_out[51:48]),
     .bc_weight (bc_weight[287:192]),
     .bc_bias   (bc_bias[35:24]),
@@ -696,7 +708,7 @@ desc_tile u_tile13 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[54:52], scan_head[0]}),
     .scan_out  (tile_scan_out[55:52]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),
@@ -716,7 +728,7 @@ desc_tile u_tile14 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[58:56], tile_scan_out[55]}),
     .scan_out  (tile_scan_out[59:56]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),
@@ -736,7 +748,7 @@ desc_tile u_tile15 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   ({tile_scan_out[62:60], tile_scan_out[51]}),
     .scan_out  (tile_scan_out[63:60]),
     .bc_weight (bc_weight[287:192]),
     .bc_bias   (bc_bias[35:24]),

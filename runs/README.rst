@@ -310,7 +310,7 @@ stage that the run did not reach.
      - `top-12-stage-feeds.rst`
    * - top-13a
      - shehnai_desc
-     - global route, 10 rounds (detailed route in progress)
+     - detailed route, stopped in round 2 (17,487 violations after round 1)
      - -1.1 (clock tree)
      - -1.4
      - 5.2

@@ -68,6 +68,19 @@ left edge again. The south crossing hardly changed: the x = 389.0 um
 channel carries the south stage's buses and, down to the south edge, the
 130 force pins' wires.
 
+Detailed route of top-13a
+-------------------------
+
+Three rounds were started at 8 threads, as for top-12b. The first two
+rounds left far fewer violations than top-12b's::
+
+                         top-12b    top-13a
+    round 0              59,835     42,041
+    round 1              31,191     17,487
+
+The run was stopped early in round 2, 1 h 35 min in, to give its cores to
+the next trial; it left no database.
+
 One west result bus, force pins moved (top-13c)
 ===============================================
 
@@ -127,3 +140,34 @@ y = 129.6 to 162 um): the result flops were held at y = 150 to 230 um,
 beside the broadcast pins of tiles 6 and 7 (y = 131 to 167 um), and the
 channel there now carries the far pair's bus down to the crossing and the
 merged bus back up.
+
+Scan links in the RTL (placed only)
+===================================
+
+Sign-off's equivalence and rtl checks of top-12b were open on one item:
+"64 of 4304 macro inputs differ from the synthesised netlist:
+u_tile9/scan_in[0] ...". The top's RTL tied the tiles' scan inputs to 0,
+and placement stitched them into the top's chains; ``[[inserted]]`` names
+only ports. The links through the tiles now stand in the top's RTL: each
+clk chain enters through a head register beside its ``scan_in`` pin and
+runs through the four chains of two facing tiles; placement stitches only
+the top's own flops behind them (``flow/tcl/scan_stitch.tcl`` follows the
+links from the head to the last free ``scan_out``). The head registers are
+held beside the scan pins.
+
+On the placed database of the top-13c floorplan with these links (a
+development build, not routed):
+
+- stitch: 8 clk chains of 1,050 to 1,052 stitched units each behind their
+  tile links, and the reg_clk chain of 86;
+- floorplan check: every check passes, chains 9, "8574 of 8574 scan
+  elements on a chain";
+- scan shift (``tools/check_scan.py`` on the placed netlist with the routed
+  tile netlist): chains of 16,414 and 16,415 flops on clk and 89 on
+  reg_clk, 0 mismatches, "SCAN CHECK PASS: 9 chains of shehnai_desc (711 s)";
+- ``signoff run --only equiv,rtl`` with ``files.odb`` set to that placed
+  database: equiv 6 of 6 items (51 s), rtl 6 of 6 items (376 s), macros
+  included;
+- the bench on the new RTL: 14 of 14.
+
+The routed top-13c does not carry these links; the next full run does.

@@ -64,6 +64,11 @@ set merge_blocks {
   u_west_merge {135.40 249.75 165.40 258.66}
 }
 
+# SCAN HEADS
+# Box in um that holds the head registers of the clk chains beside the scan pins, whose func budget
+# leaves no time for a wire across the die.
+set scan_head_box {0.60 379.35 10.00 388.26}
+
 # HUB BLOCKS
 # unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement
 set hub_blocks {

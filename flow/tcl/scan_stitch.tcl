@@ -44,6 +44,51 @@ proc source_of {iterm} {
   }
 }
 
+# LINKED CHAINS
+# A chain whose scan_in port feeds a register's D (a head register of the RTL) and runs on from it
+# through the scan pins of hardened blocks, linked in the RTL, keeps those links: the head is the
+# chain's entry, and the stitched part starts at the last block's free scan_out.
+proc port_of_chain {index} {
+  set bterm [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  return $bterm
+}
+
+# Follow a net forward through buffers and inverters to a block's scan_in pin, then on from that
+# chain's scan_out; returns the last net and the block pins passed.
+proc follow_links {net} {
+  set passed {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend passed [list $inst $index]
+        set next [[$inst findITerm "scan_out\[$index\]"] getNet]
+        break
+      }
+      if {[$inst findITerm SI] eq "NULL" && [$inst findITerm CLK] eq "NULL" && [single_input $inst] ne ""} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set next [$out getNet]
+          }
+        }
+        break
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return [list $net $passed]
+    }
+    set net $next
+  }
+}
+
 # DOMAINS
 set flops {}
 foreach inst [$block getInsts] {
@@ -97,8 +142,56 @@ foreach inst $flops {
   }
 }
 
+set heads [dict create]
+set linked [dict create]
+for {set index 0} {[port_of_chain $index] ne ""} {incr index} {
+  set found {}
+  foreach inst $flops {
+    if {[source_of [$inst findITerm D]] eq [list port "scan_in\[$index\]"]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    continue
+  }
+  set head [lindex $found 0]
+  set out [[$head findITerm QN] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  lassign [follow_links $out] tail passed
+  if {![llength $passed]} {
+    continue
+  }
+  foreach element $passed {
+    dict set linked $element 1
+  }
+  set pin [[lindex $passed end 0] findITerm "scan_out\[[lindex $passed end 1]\]"]
+  dict set heads $index [list $head $tail [lrange [$pin getAvgXY] 1 2]]
+  puts "scan stitch: chain $index enters at [$head getName] and runs through [llength $passed] block chains"
+}
+set kept {}
+foreach unit $units {
+  set elements [lindex $unit 1]
+  if {[llength $elements] == 1 && [llength [lindex $elements 0]] == 1} {
+    set inst [lindex $elements 0]
+    set is_head 0
+    dict for {index entry} $heads {
+      if {[lindex $entry 0] eq $inst} {
+        set is_head 1
+      }
+    }
+    if {$is_head} {
+      continue
+    }
+  }
+  lappend kept $unit
+}
+set units $kept
+
 # HARDENED BLOCKS
-# Each chain of a placed tile is one unit, entered at its scan_in pin and left at its scan_out pin.
+# Each chain of a placed tile that no RTL link reaches is one unit, entered at its scan_in pin and
+# left at its scan_out pin.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -106,7 +199,9 @@ foreach inst [$block getInsts] {
   lassign [source_of [$inst findITerm clk]] kind root
   set index 0
   while {[$inst findITerm "scan_in\[$index\]"] ne "NULL"} {
-    lappend units [list $root [list [list $inst $index]]]
+    if {![dict exists $linked [list $inst $index]]} {
+      lappend units [list $root [list [list $inst $index]]]
+    }
     incr index
   }
 }
@@ -235,8 +330,37 @@ foreach {clock count} $scan_chains {
   set exits {}
   if {$scan_ends_at_pins} {
     for {set c 0} {$c < $count} {incr c} {
-      lappend entries [nearest_flop members [pin_location [port_net "scan_in\[[expr {$chain + $c}]\]"]]]
+      if {[dict exists $heads [expr {$chain + $c}]]} {
+        lappend entries {}
+      } else {
+        lappend entries [nearest_flop members [pin_location [port_net "scan_in\[[expr {$chain + $c}]\]"]]]
+      }
       lappend exits [nearest_flop members [pin_location [port_net "scan_out\[[expr {$chain + $c}]\]"]]]
+    }
+  }
+
+  # A linked chain's stitched part starts where its last block chain leaves; bands go to the
+  # chains in the order of their starts from the bottom.
+  set starts {}
+  for {set c 0} {$c < $count} {incr c} {
+    set index [expr {$chain + $c}]
+    if {[dict exists $heads $index]} {
+      lassign [lindex [dict get $heads $index] 2] x y
+      set start [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    } else {
+      set start [pin_location [port_net "scan_in\[$index\]"]]
+    }
+    lappend starts [list $c $start]
+  }
+  set band_of [dict create]
+  set rank 0
+  foreach entry [lsort -real -index {1 1} $starts] {
+    dict set band_of [lindex $entry 0] $rank
+    incr rank
+  }
+  if {![dict size $heads]} {
+    for {set c 0} {$c < $count} {incr c} {
+      dict set band_of $c $c
     }
   }
 
@@ -280,19 +404,28 @@ foreach {clock count} $scan_chains {
     # Out through the lower half of the band and back through the upper half, so that both
     # ends of the chain lie next to its ports. Chain ends far from the ports missed the port
     # budgets in func mode.
-    set band [lindex $bands $c]
+    set band [lindex $bands [dict get $band_of $c]]
     set half [expr {[llength $band] / 2}]
-    set outward [column_order [lrange $band 0 [expr {$half - 1}]] [pin_location $scan_in] $scan_row_height]
+    set outward [column_order [lrange $band 0 [expr {$half - 1}]] [lindex $starts $c 1] $scan_row_height]
     set inward [column_order [lrange $band $half end] [pin_location $scan_out] $scan_row_height]
     set ordered [concat $outward [lreverse $inward]]
     if {$scan_ends_at_pins} {
-      set ordered [concat [list [lindex $entries $c]] $ordered [list [lindex $exits $c]]]
+      set entry [lindex $entries $c]
+      set ordered [concat [expr {$entry eq "" ? {} : [list $entry]}] $ordered [list [lindex $exits $c]]]
     }
 
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in_$chain"]
       $scan_in connect $previous
+    }
+    if {[dict exists $heads $chain]} {
+      lassign [dict get $heads $chain] head tail
+      set into [$head findITerm SI]
+      $into disconnect
+      $into connect $previous
+      set previous $tail
+      incr stitched
     }
     foreach member $ordered {
       foreach element [lindex $member 2 1] {

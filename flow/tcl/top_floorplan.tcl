@@ -323,6 +323,10 @@ foreach {unit box} $merge_blocks {
   hold_cells $unit $x0 $y0 $x1 $y1 "$unit/*"
 }
 
+# SCAN HEADS
+lassign $scan_head_box x0 y0 x1 y1
+hold_cells scan_head $x0 $y0 $x1 $y1 "scan_head*"
+
 # HUB BLOCKS
 # The weight store is held in the hub. Left free, its flops spread along the channel toward
 # the register port pins, and the read and write selects crossed 250 um of channel twice.

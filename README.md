@@ -89,6 +89,10 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   For the first full pass the flow takes the overflowing route through two rounds of detailed
   routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
   rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
+- The top's scan links through the tiles now stand in its RTL (head registers and tile-to-tile links), so
+  that sign-off's equivalence and rtl checks see the same tile scan inputs as the layout; on a placed
+  database they pass 6 of 6, and the scan shift passes, but no routed top carries them yet
+  (runs/top-13-stage-boxes.rst).
 - Changes to `flow/tcl/global_route.tcl` and `flow/tcl/detail_route.tcl` that only the top uses
   (overflow and round limits) also change inputs of the tile's route stages, so the next whole make
   reruns the tile from its global route; the tile's stages ran at 6 to 8 threads, so that rerun need
