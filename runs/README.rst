@@ -341,3 +341,14 @@ stage that the run did not reach.
      - 45,285
      - 
      - `top-13-stage-boxes.rst`
+   * - top-13d
+     - shehnai_desc
+     - global route, 10 rounds
+     - -12.0 (clock tree)
+     - -36.0
+     - 12.0
+     - 4,525
+     - 
+     - 45,229
+     - 
+     - `top-13-stage-boxes.rst`

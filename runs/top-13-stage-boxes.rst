@@ -5,15 +5,19 @@ top-13: channel stages off the tile pins; one west result bus
 Runs of the top on the views of tile-10c, from the floorplan stage, each in
 a development build with the synthesized netlist of top-12b (top-13a and
 top-13b) or a new one (top-13c). The congestion figures bin the global
-route's congestion report by 32.4 um; "at capacity 0" counts overflow in
-gcells with no track left, most of them at the tile pins.
+route's congestion report over fixed boxes: the southwest crossing
+x = 97.2 to 162 um, y = 97.2 to 162 um; the east crossing x = 583.2 to
+680.4 um, y = 97.2 to 162 um; the south crossing x = 356.4 to 421.2 um,
+y = 64.8 to 129.6 um; the hub's left edge x = 259.2 to 291.6 um, y = 129.6
+to 226.8 um. top-13b's figures (marked ~) are sums of its largest 32.4 um
+bins, since its report was overwritten by top-13d in the same build folder.
 
 Where top-12b overflowed
 ========================
 
 The 12,086 overflow of top-12b sat at three crossings: the southwest
-(5,132 in the four bins around x = 129.8 um, y = 124.6 um), the east (4,523)
-and the south (1,737). Its detailed route left 12,041 of its 27,617
+(5,132), the east (4,523)
+and the south (1,795). Its detailed route left 12,041 of its 27,617
 violations at the southwest crossing, most of them at x = 120 to 140 um,
 y = 130 to 140 um: the broadcast pins of tiles 6 and 7, which start just
 above the crossing, beside the stage's 391 flops, which were held in the
@@ -41,10 +45,10 @@ top-13a: southwest box x = 135.4 to 185.4 um, east box x = 592.6 to
     tree, SS hold (ps)         5.1       5.2       5.6
     cells                   46,858    45,882    45,459
     overflow (10 rounds)    12,086     6,786     7,354
-      southwest crossing     5,132     3,651     3,338
-      east crossing          4,523     1,322     1,390
-      south crossing         1,737     1,535     1,613
-      hub left edge            488        46       523
+      southwest crossing     5,132     3,651    ~3,340
+      east crossing          4,523     1,324    ~1,140
+      south crossing         1,795     1,614    ~1,610
+      hub left edge            492        51       523
     route runtime (min)         44        47        34
 
 top-13a (``[INFO GRT-0096] Final congestion report``)::
@@ -126,9 +130,9 @@ Global route, 10 rounds, 69 minutes::
                            top-13a   top-13c
     overflow                 6,786     4,585
       southwest crossing     3,651     2,958
-      east crossing          1,322     1,279
-      south crossing         1,535         0
-      hub left edge             46        17
+      east crossing          1,324     1,284
+      south crossing         1,614         0
+      hub left edge             51        17
     lower channel, col 1       460       340 nets
     upper channel, col 1       447       447 nets
     west channel beside row 1  196       333 nets
@@ -171,3 +175,46 @@ development build, not routed):
 - the bench on the new RTL: 14 of 14.
 
 The routed top-13c does not carry these links; the next full run does.
+
+Southwest merge order reversed, force queue held (top-13d)
+==========================================================
+
+On top of top-13c (without the scan links):
+
+- RTL: the southwest stage takes tiles 6 and 7 as its near pair and tiles 0
+  and 1 as its far pair (a permutation of the stage's tile ports in the top),
+  so the far pair's bus runs up the vertical channel beside row 1 once, to
+  the near pair's pins and the west merge, instead of down to the crossing
+  and back up. The bench passes 14 of 14.
+- The southwest result flops are held beside the near pair's result pins
+  (y = 200 to 239 um), off the broadcast pins.
+- The force queue's flops are held at the hub's lower left corner, over the
+  force pins (x = 2.1 to 2.45 pitches, y = 1.0 to 1.2).
+
+Tree: SS setup -12.0 ps (TNS -36.0 ps), hold +12.0 ps; FF hold +5.0 ps.
+45,229 cells. Global route, 10 rounds, 26 minutes::
+
+    M2    2478387   470207   18.97%   7 / 0 / 1901
+    M3    2800970   644213   23.00%   1 / 5 /  759
+    M4    2339274   434944   18.59%   4 / 0 /  798
+    M5    2133705   376205   17.63%   1 / 4 /  316
+    M6    1609524   195720   12.16%   3 / 1 /  667
+    M7    1410276   129055    9.15%   1 / 2 /   84
+    Total                             17 / 12 / 4525
+
+::
+
+                           top-13c   top-13d
+    overflow                 4,585     4,525
+      southwest crossing     2,958        62
+      east crossing          1,284     1,307
+      hub left edge             17     2,914
+    west channel beside row 1  333       197 nets
+
+The southwest crossing is clear, and the west channel beside row 1 carries
+197 nets again. The overflow moved to the hub's left edge (x = 259 to
+292 um, y = 130 to 227 um, mostly horizontal), where the force queue's
+1,163 flops now stand between the store and the two west feed boxes, across
+the hub's traffic into the west channels. The next trial holds the force
+queue along the hub's lower edge, about 100 um from the force pins
+(x = 2.5 to 2.85 pitches).
