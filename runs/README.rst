@@ -332,12 +332,12 @@ stage that the run did not reach.
      - `top-13-stage-boxes.rst`
    * - top-13c
      - shehnai_desc
-     - global route, 10 rounds (detailed route in progress)
-     - -60.6 (clock tree)
-     - -6,680
-     - 5.0
+     - routed (3 rounds, no ECO), final stage; no GDS
+     - -359.8 (extracted)
+     - -82,759
+     - -45.8 (SS, extracted)
      - 4,585
-     - 
+     - 13,586 (router)
      - 45,285
      - 
      - `top-13-stage-boxes.rst`

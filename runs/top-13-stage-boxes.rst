@@ -218,3 +218,37 @@ The southwest crossing is clear, and the west channel beside row 1 carries
 the hub's traffic into the west channels. The next trial holds the force
 queue along the hub's lower edge, about 100 um from the force pins
 (x = 2.5 to 2.85 pitches).
+
+Detailed route and final stage of top-13c
+=========================================
+
+Three rounds (``flow/shehnai_desc/route_iterations`` holds 2), 8 threads,
+1 h 58 min, peak 20.5 GB::
+
+                         top-12b    top-13a    top-13c
+    round 0              59,835     42,041     36,785
+    round 1              31,191     17,487     13,411
+    round 2              30,963    (stopped)   13,586
+    left                 27,617                13,586
+
+The violations left (shorts 4,791, end-of-line keep-outs 4,666, metal
+spacing 1,542; M3 4,986, M4 3,428, M2 2,369) now gather at the hub's left
+edge: 7,599 in x = 259.2 to 324 um, y = 162 to 259.2 um, where the weight store
+is held, and 863 at the east mouth of the channel below row 2 beside the
+north stage and the northwest feed box. The southwest crossing keeps 1,624
+and the east crossing 923. The global route had shown almost no overflow at the store (17): its
+trouble is the pin access of 2,177 held flops and their read multiplexers
+packed at the placement density of 0.60, not the tracks across it.
+
+No ECO round ran. Final stage, extracted at each corner::
+
+    final SS: setup WNS -359.8 ps, TNS -82758.7 ps, hold WNS -45.8 ps, TNS -1778.4 ps
+    final FF: setup WNS 32.5 ps, TNS 0.0 ps, hold WNS -63.4 ps, TNS -5085.0 ps
+
+The worst setup paths are the store's own write paths
+(``u_weight_store.access_row[19]`` to ``u_weight_store.weight[159][5]``,
+with 463 ps of slew on a 28.5 fF detour and the capturing clock 94 ps
+early), and the worst hold paths lie inside the store too. GDS was not
+streamed in this development build (its tile folder held only the views).
+top-13c does not carry the RTL's scan links or top-13d's changes, and no
+sign-off run was made on it.

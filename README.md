@@ -14,9 +14,10 @@ neighbor entries and gradients, and merges the results.
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top's
 global route still overflows: 4,585 after 10 rounds in top-13c, down from 12,086 (top-12b) and 30,230 (top-12a), once
 each far channel stage got its own feed buffers, the stages were held off the tile pins, the southwest and northwest
-result buses were merged into one west bus, and the force pins moved to a channel that no tile faces; what is left
-sits at the southwest crossing. The flow takes an overflowing route on through detailed routing to GDS, without ECO
-rounds. RTL freeze has not been declared.
+result buses were merged into one west bus, and the force pins moved to a channel that no tile faces. Its detailed
+route (three rounds, no ECO) keeps 13,586 router violations (27,617 in top-12b), most at the weight store by the hub's
+left edge, and misses setup by 360 ps on the store's write paths. The flow takes an overflowing route on through
+detailed routing, without ECO rounds. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ rounds. RTL freeze has not been declared.
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top first pass, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps | tile-10c, top-12b |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps (top-12b); setup -359.8 ps, hold -63.4 ps at FF (top-13c, the flow's final report) | tile-10c, top-12b, top-13c |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -81,11 +82,13 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 ## Open items
 
 - The top's global route overflows: 4,585 after 10 rounds (top-13c), down from 12,086 (top-12b) and
-  30,230 (top-12a) through DR22 and DR23. What is left sits at the southwest crossing, where that
-  stage's result flops were held beside the broadcast pins of tiles 6 and 7 and the vertical channel
-  beside row 1 carries the far pair's result bus down and the merged bus back up
+  30,230 (top-12a) through DR22 and DR23. A trial that reverses the southwest stage's merge order
+  cleared the southwest crossing (top-13d, 4,525), but its force queue, held at the hub's left edge,
+  moved the overflow there; a trial with the queue along the hub's lower edge had not finished its
+  route when this was written. The detailed route of top-13c keeps 13,586 violations, 7,599 of them at
+  the weight store, whose held flops and read multiplexers stand at the placement density of 0.60
   (runs/top-13-stage-boxes.rst). The feeds cross columns 1 and 4 in the horizontal channels with 340
-  to 447 nets, over the plan of about 200 (DR11).
+  to 453 nets, over the plan of about 200 (DR11).
   For the first full pass the flow takes the overflowing route through two rounds of detailed
   routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
   rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
