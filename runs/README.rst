@@ -352,3 +352,14 @@ stage that the run did not reach.
      - 45,229
      - 
      - `top-13-stage-boxes.rst`
+   * - top-13e
+     - shehnai_desc
+     - global route, 10 rounds
+     - -196.8 (clock tree)
+     - -290.5
+     - 6.2
+     - 2,014
+     - 
+     - 46,081
+     - 
+     - `top-13-stage-boxes.rst`

@@ -252,3 +252,40 @@ early), and the worst hold paths lie inside the store too. GDS was not
 streamed in this development build (its tile folder held only the views).
 top-13c does not carry the RTL's scan links or top-13d's changes, and no
 sign-off run was made on it.
+
+Force queue along the hub's lower edge, with the scan links (top-13e)
+=====================================================================
+
+top-13d's changes on top of the RTL's scan links (commit 38a2ac4), with the
+force queue held along the hub's lower edge (x = 2.5 to 2.85 pitches,
+y = 1.0 to 1.2), about 100 um from the force pins.
+
+Tree: SS setup -196.8 ps (TNS -290.5 ps), hold +6.2 ps; FF hold +4.6 ps;
+46,081 cells. The setup misses are the scan links' func paths from the head
+registers beside the scan pins straight to each chain's first tile
+(``scan_head[7]`` to ``u_tile4/scan_in[0]``: 665 ps of wire and buffers).
+The tiles' scan inputs are timed in func, as every scan input is, so the
+RTL now puts a link register on that way (next section).
+
+Global route, 10 rounds, 21 minutes::
+
+    M2    2478212   456786   18.43%   5 / 0 /  496
+    M3    2800970   637828   22.77%   1 / 4 /  682
+    M4    2339274   443646   18.97%   2 / 0 /  186
+    M5    2133705   402223   18.85%   1 / 3 /  365
+    M6    1609524   204377   12.70%   2 / 0 /  115
+    M7    1410276   153612   10.89%   0 / 3 /  170
+    Total                             11 / 10 / 2014
+
+::
+
+                           top-13c   top-13d   top-13e
+    overflow                 4,585     4,525     2,014
+      southwest crossing     2,958        62        56
+      east crossing          1,284     1,307     1,250
+      south crossing             0         0         0
+      hub left edge             17     2,914       443
+
+The east crossing now holds most of what is left (the east stage's box in
+the channel below row 1 beside tiles 4 and 8, as the southwest stage's was
+in top-13c), then the hub's left edge.
