@@ -300,8 +300,9 @@ Change called for by the top's global route
        stage (RTL: ``u_west_merge``, no register changes), and the force
        pins leave at the mouth of the channel under the hub's left edge,
        which no tile's pins face.
-     - Global route of runs top-13a and top-13c (6,786 and 4,585 of
-       overflow; the south crossing clear); the bench on the new RTL (14 of
-       14); sign-off's equivalence and rtl checks of the routed top, not run
-       on top-13c yet. The overflow left at the southwest crossing is open
-       (DR11).
+     - Global route of runs top-13a, top-13c and top-13e (6,786, 4,585 and
+       2,014 of overflow; the south crossing clear in top-13c, the southwest
+       crossing in top-13d and top-13e, once the southwest stage merges
+       tiles 0 and 1 first); the bench on the new RTL (14 of 14); sign-off's
+       equivalence and rtl checks on placed databases (6 of 6), not yet on a
+       routed top. The overflow left at the east crossing is open (DR11).

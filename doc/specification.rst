@@ -106,7 +106,9 @@ register. On the way back each stage ORs the results of its tiles into a
 group register. The southwest group's register output is ORed with the
 northwest group's beside the northwest stage (``u_west_merge``), so that one
 west bus crosses column 1, and the hub ORs the four buses into the merge
-register. A plain OR is enough because a tile holds ``res_data`` at zero
+register. The southwest stage merges tiles 0 and 1 first, beside their pins,
+and then tiles 6 and 7, so that its bus runs up the channel to the west
+merge once. A plain OR is enough because a tile holds ``res_data`` at zero
 while ``res_valid`` is low, and one tile is selected at a time. A result therefore reaches the output queue two cycles
 later than with a single hub merge. The sequencer still reserves one queue
 entry when it issues a result step (DR5), since nothing between the issue
@@ -1229,7 +1231,8 @@ tracks that M2, M4 and M6 give a 10 µm channel (DR11 stays open).
 Stage flops stand off the tile pins: the southwest and east stages in the
 channel at y = P on the hub side of their crossing, the south stage in the
 hub above its crossing, and the northwest and north stages in the vertical
-channel beside row 2. The x = 2P channel beside row 0 faces no tile pins
+channel beside row 2. The force queue stands along the hub's lower edge,
+about 100 µm from the force pins. The x = 2P channel beside row 0 faces no tile pins
 and carries the force bus to the south edge.
 
 Pins
@@ -1294,7 +1297,8 @@ the floorplan and stitched by placement, so chains follow the layout:
   tile has four, which become links of the top's ``clk`` chains.
 * The links through the tiles are fixed in the top's RTL, so that the tiles'
   scan inputs are the same in the RTL and the layout. Each ``clk`` chain
-  enters through a head register (``scan_head``) beside its ``scan_in`` pin,
+  enters through a head register (``scan_head``) beside its ``scan_in`` pin
+  and a link register (``scan_link``) beside its first tile's scan pins,
   runs through the four chains of two facing tiles, and then through the
   top's own flops, which placement stitches, to ``scan_out``:
 
@@ -1320,7 +1324,7 @@ the floorplan and stitched by placement, so chains follow the layout:
        - T8, T9
        - T4, T5
 
-  Each ``clk`` chain then holds 16,414 or 16,415 flops, the head included.
+  Each ``clk`` chain then holds 16,415 or 16,416 flops, head and link included.
 * A chain never mixes clock domains and never ends on the first stage of a
   synchronizer. The stages of a synchronizer stay together, in order.
 * In shift mode the reset synchronizers are links of the chains and carry

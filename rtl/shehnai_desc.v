@@ -97,6 +97,7 @@ wire [GROUPS-1:0]     group_valid;
 wire [128*GROUPS-1:0] group_data;
 wire [63:0]   tile_scan_out;
 reg  [7:0]    scan_head;
+reg  [7:0]    scan_link;
 
 reg           core_reset_n;
 reg           store_reset_n;
@@ -301,14 +302,16 @@ result_merge #(
 // CHANNEL STAGES
 // Every tile gets exactly one channel register on each broadcast, load and result path,
 // so all tiles keep the same depth. Each stage serves the tiles around one channel crossing.
+// Tiles 6 and 7 are this stage's near pair: its result goes north to the west merge, so tiles 0
+// and 1 are merged first, beside their pins, and their bus runs up the channel once.
 channel_stage #(.TILES(4)) u_channel_southwest (
     .clk            (clk),
     .hub_weight     (hub_weight),
     .hub_bias       (hub_bias),
     .hub_sched      (hub_sched),
     .hub_stall      (hub_stall),
-    .hub_sel        ({hub_sel[7], hub_sel[6], hub_sel[1], hub_sel[0]}),
-    .hub_load_valid ({hub_load_valid[7], hub_load_valid[6], hub_load_valid[1], hub_load_valid[0]}),
+    .hub_sel        ({hub_sel[1], hub_sel[0], hub_sel[7], hub_sel[6]}),
+    .hub_load_valid ({hub_load_valid[1], hub_load_valid[0], hub_load_valid[7], hub_load_valid[6]}),
     .hub_load_kind  (hub_load_kind),
     .hub_load_beat  (hub_load_beat),
     .hub_load_data  (hub_load_data),
@@ -316,13 +319,13 @@ channel_stage #(.TILES(4)) u_channel_southwest (
     .bc_bias        (bc_bias[11:0]),
     .bc_sched       (bc_sched[15:0]),
     .bc_stall       (bc_stall[0]),
-    .res_sel        ({res_sel[7], res_sel[6], res_sel[1], res_sel[0]}),
-    .ld_valid       ({ld_valid[7], ld_valid[6], ld_valid[1], ld_valid[0]}),
+    .res_sel        ({res_sel[1], res_sel[0], res_sel[7], res_sel[6]}),
+    .ld_valid       ({ld_valid[1], ld_valid[0], ld_valid[7], ld_valid[6]}),
     .ld_kind        (ld_kind[0]),
     .ld_beat        (ld_beat[2:0]),
     .ld_data        (ld_data[127:0]),
-    .res_valid      ({res_valid[7], res_valid[6], res_valid[1], res_valid[0]}),
-    .res_data       ({res_data[1023:896], res_data[895:768], res_data[255:128], res_data[127:0]}),
+    .res_valid      ({res_valid[1], res_valid[0], res_valid[7], res_valid[6]}),
+    .res_data       ({res_data[255:128], res_data[127:0], res_data[1023:896], res_data[895:768]}),
     .group_valid    (group_valid[0]),
     .group_data     (group_data[127:0])
 );
@@ -432,14 +435,16 @@ channel_stage #(.TILES(4)) u_channel_east (
 );
 
 // SCAN LINKS
-// Each clk chain enters through a head register beside its scan_in pin and runs through the four
-// chains of two facing tiles, in the order below; layout stitches the top's own flops behind the
-// second tile, up to scan_out. The links stand here so that the tiles' scan inputs are the same in
-// the RTL and in the layout.
+// Each clk chain enters through a head register beside its scan_in pin and a link register by its
+// first tile, then runs through the four chains of two facing tiles, in the order below; layout
+// stitches the top's own flops behind the second tile, up to scan_out. The links stand here so that
+// the tiles' scan inputs are the same in the RTL and in the layout. The link register splits the way
+// across the die: from the head straight to tile 4 the func path missed by 197 ps.
 //   chain 0: T13, T14   chain 1: T10, T11   chain 2: T6, T7    chain 3: T0, T1
 //   chain 4: T12, T15   chain 5: T2, T3     chain 6: T8, T9    chain 7: T4, T5
 always @(posedge clk) begin
     scan_head <= scan_in[7:0];
+    scan_link <= scan_head;
 end
 
 // TILES
@@ -448,7 +453,7 @@ desc_tile u_tile0 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[2:0], scan_head[3]}),
+    .scan_in   ({tile_scan_out[2:0], scan_link[3]}),
     .scan_out  (tile_scan_out[3:0]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -488,7 +493,7 @@ desc_tile u_tile2 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[10:8], scan_head[5]}),
+    .scan_in   ({tile_scan_out[10:8], scan_link[5]}),
     .scan_out  (tile_scan_out[11:8]),
     .bc_weight (bc_weight[383:288]),
     .bc_bias   (bc_bias[47:36]),
@@ -528,7 +533,7 @@ desc_tile u_tile4 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[18:16], scan_head[7]}),
+    .scan_in   ({tile_scan_out[18:16], scan_link[7]}),
     .scan_out  (tile_scan_out[19:16]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -568,7 +573,7 @@ desc_tile u_tile6 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[26:24], scan_head[2]}),
+    .scan_in   ({tile_scan_out[26:24], scan_link[2]}),
     .scan_out  (tile_scan_out[27:24]),
     .bc_weight (bc_weight[95:0]),
     .bc_bias   (bc_bias[11:0]),
@@ -608,7 +613,7 @@ desc_tile u_tile8 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[34:32], scan_head[6]}),
+    .scan_in   ({tile_scan_out[34:32], scan_link[6]}),
     .scan_out  (tile_scan_out[35:32]),
     .bc_weight (bc_weight[479:384]),
     .bc_bias   (bc_bias[59:48]),
@@ -648,7 +653,7 @@ desc_tile u_tile10 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[42:40], scan_head[1]}),
+    .scan_in   ({tile_scan_out[42:40], scan_link[1]}),
     .scan_out  (tile_scan_out[43:40]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),
@@ -688,7 +693,7 @@ desc_tile u_tile12 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[50:48], scan_head[4]}),
+    .scan_in   ({tile_scan_out[50:48], scan_link[4]}),
     .scan_out  (tile_scan_out[51:48]),
     .bc_weight (bc_weight[287:192]),
     .bc_bias   (bc_bias[35:24]),
@@ -708,7 +713,7 @@ desc_tile u_tile13 (
     .rst_n     (tile_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   ({tile_scan_out[54:52], scan_head[0]}),
+    .scan_in   ({tile_scan_out[54:52], scan_link[0]}),
     .scan_out  (tile_scan_out[55:52]),
     .bc_weight (bc_weight[191:96]),
     .bc_bias   (bc_bias[23:12]),

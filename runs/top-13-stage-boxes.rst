@@ -289,3 +289,31 @@ Global route, 10 rounds, 21 minutes::
 The east crossing now holds most of what is left (the east stage's box in
 the channel below row 1 beside tiles 4 and 8, as the southwest stage's was
 in top-13c), then the hub's left edge.
+
+Link registers on the scan links (placed only)
+==============================================
+
+To take the scan links' func paths across the die off the tiles' scan
+inputs, each clk chain gets a link register in the RTL after its head
+register, held in the channel beside its first tile's scan pins (the
+floorplan finds the pin from the register's fan-out), and the stitcher takes
+a scan flop whose D the link drives as a link register (its SI joins the same
+net). Left to global placement, the link registers had stood along the
+channel below row 3, up to 670 um from their tiles.
+
+On the placed database of top-13e's settings with the link registers (a
+development build, not routed, no tree):
+
+- stitch: every clk chain enters at its head and runs through 1 link
+  register and 8 block chains; 8,518 scan elements stitched;
+- floorplan check: every check passes, "8582 of 8582 scan elements on a
+  chain";
+- ``signoff run --only equiv,rtl`` with ``files.odb`` set to that placed
+  database: equiv 6 of 6 items (47 s), rtl 6 of 6 items (434 s);
+- scan shift on its netlist: chains of 16,415 and 16,416 flops on clk and 89
+  on reg_clk, 0 mismatches, "SCAN CHECK PASS: 9 chains of shehnai_desc
+  (748 s)";
+- the bench on the RTL: 14 of 14.
+
+The func timing of the head-to-link paths (up to about 915 um of wire, one
+cycle) has not been read: this database has no clock tree.

@@ -40,10 +40,10 @@ set channel_stages {
 # STAGE RESULTS
 # stage {x0 y0 x1 y1}: box in um that holds a stage's result flops apart from its other flops.
 # The southwest stage's results go north to the west merge, so its result flops stand in the
-# vertical channel beside row 1 and not in the stage's box, whose west end the broadcast and load
-# bus and the register port already fill.
+# vertical channel beside the result pins of tiles 6 and 7, its near pair, and not in the stage's
+# box, whose west end the broadcast and load bus and the register port already fill.
 set stage_results {
-  u_channel_southwest {125.34 150.00 134.24 230.00}
+  u_channel_southwest {125.34 200.00 134.24 239.00}
 }
 
 # STAGE FEEDS
@@ -70,9 +70,14 @@ set merge_blocks {
 set scan_head_box {0.60 379.35 10.00 388.26}
 
 # HUB BLOCKS
-# unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement
+# unit {x0 y0 x1 y1}: box in slot pitches that holds the unit's flops through global placement.
+# The force queue stands along the hub's lower edge, about 100 um from the force pins: force_ready
+# has 417 ps from its pin to the queue's head registers, which top-13c missed by 60 ps with the queue
+# further into the hub. Held at the hub's left edge, beside the store and the feed buffers, it walled
+# off the traffic into the west channels (top-13d).
 set hub_blocks {
-  u_weight_store {2.06 1.2 2.6 1.8}
+  u_weight_store               {2.06 1.2 2.6 1.8}
+  u_result_merge.u_force_queue {2.5 1.0 2.85 1.2}
 }
 
 # PINS

@@ -56,10 +56,12 @@ proc port_of_chain {index} {
   return $bterm
 }
 
-# Follow a net forward through buffers and inverters to a block's scan_in pin, then on from that
-# chain's scan_out; returns the last net and the block pins passed.
+# Follow a net forward through buffers, inverters and link registers (a scan flop whose D the net
+# drives) to a block's scan_in pin, then on from that chain's scan_out; returns the last net, the
+# block pins passed, and each link register with the net at its D.
 proc follow_links {net} {
   set passed {}
+  set links {}
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -73,6 +75,11 @@ proc follow_links {net} {
         set next [[$inst findITerm "scan_out\[$index\]"] getNet]
         break
       }
+      if {$pin eq "D" && [$inst findITerm SI] ne "NULL"} {
+        lappend links [list $inst $net]
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
       if {[$inst findITerm SI] eq "NULL" && [$inst findITerm CLK] eq "NULL" && [single_input $inst] ne ""} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -83,7 +90,7 @@ proc follow_links {net} {
       }
     }
     if {$next eq "" || $next eq "NULL"} {
-      return [list $net $passed]
+      return [list $net $passed $links]
     }
     set net $next
   }
@@ -144,6 +151,7 @@ foreach inst $flops {
 
 set heads [dict create]
 set linked [dict create]
+set link_registers [dict create]
 for {set index 0} {[port_of_chain $index] ne ""} {incr index} {
   set found {}
   foreach inst $flops {
@@ -159,23 +167,30 @@ for {set index 0} {[port_of_chain $index] ne ""} {incr index} {
   if {$out eq "NULL"} {
     continue
   }
-  lassign [follow_links $out] tail passed
+  lassign [follow_links $out] tail passed links
   if {![llength $passed]} {
     continue
   }
   foreach element $passed {
     dict set linked $element 1
   }
+  foreach link $links {
+    lassign $link register feed
+    set into [$register findITerm SI]
+    $into disconnect
+    $into connect $feed
+    dict set link_registers $register 1
+  }
   set pin [[lindex $passed end 0] findITerm "scan_out\[[lindex $passed end 1]\]"]
   dict set heads $index [list $head $tail [lrange [$pin getAvgXY] 1 2]]
-  puts "scan stitch: chain $index enters at [$head getName] and runs through [llength $passed] block chains"
+  puts "scan stitch: chain $index enters at [$head getName] and runs through [llength $links] link registers and [llength $passed] block chains"
 }
 set kept {}
 foreach unit $units {
   set elements [lindex $unit 1]
   if {[llength $elements] == 1 && [llength [lindex $elements 0]] == 1} {
     set inst [lindex $elements 0]
-    set is_head 0
+    set is_head [dict exists $link_registers $inst]
     dict for {index entry} $heads {
       if {[lindex $entry 0] eq $inst} {
         set is_head 1
@@ -308,7 +323,7 @@ proc nearest_flop {members_name pin} {
 }
 
 set chain 0
-set stitched 0
+set stitched [dict size $link_registers]
 foreach {clock count} $scan_chains {
   set members {}
   foreach unit $units {

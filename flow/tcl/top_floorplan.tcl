@@ -200,7 +200,7 @@ proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
     set width [[$inst getMaster] getWidth]
     while 1 {
       if {$row_index >= $row_count} {
-        error "held cells: $prefix does not fit between y [expr {$y0 / $dbu}] and [expr {$y1 / $dbu}] um"
+        error "held cells: $prefix does not fit between y [expr {$y0 / $dbu}] and [expr {$y1 / $dbu}] um (x $x0 to $x1, $row_count rows)"
       }
       lassign [lindex $box_rows $row_index] y placement_row
       set site [[$placement_row getSite] getWidth]
@@ -233,6 +233,51 @@ proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
   }
   puts [format "held cells %s: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $prefix $count \
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# SCAN HEADS
+lassign $scan_head_box x0 y0 x1 y1
+hold_cells scan_head $x0 $y0 $x1 $y1 "scan_head*"
+
+# Each link register stands in the channel beside the tile scan input that it drives.
+foreach inst [$block getInsts] {
+  if {![string match "scan_link*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  set pin ""
+  while {$net ne "NULL" && $pin eq ""} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+        break
+      }
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal]} {
+          set next [$out getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  if {$pin eq ""} {
+    error "scan links: [$inst getName] reaches no tile"
+  }
+  lassign [$pin getAvgXY] found px py
+  set tile [[$pin getInst] getBBox]
+  set px [expr {$px / $dbu}]
+  set py [expr {$py / $dbu}]
+  if {$px > ([$tile xMin] + [$tile xMax]) / 2.0 / $dbu} {
+    set x0 [expr {[$tile xMax] / double($dbu) + $macro_halo + 0.3}]
+  } else {
+    set x0 [expr {[$tile xMin] / double($dbu) - $macro_halo - 4.3}]
+  }
+  set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
+  hold_cells [$inst getName] $x0 [expr {$py - 3.0}] [expr {$x0 + 4.0}] [expr {$py + 3.0}] $pattern
 }
 
 # STAGE FEEDS
@@ -322,10 +367,6 @@ foreach {unit box} $merge_blocks {
   lassign $box x0 y0 x1 y1
   hold_cells $unit $x0 $y0 $x1 $y1 "$unit/*"
 }
-
-# SCAN HEADS
-lassign $scan_head_box x0 y0 x1 y1
-hold_cells scan_head $x0 $y0 $x1 $y1 "scan_head*"
 
 # HUB BLOCKS
 # The weight store is held in the hub. Left free, its flops spread along the channel toward

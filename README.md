@@ -81,20 +81,20 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 
 ## Open items
 
-- The top's global route overflows: 4,585 after 10 rounds (top-13c), down from 12,086 (top-12b) and
-  30,230 (top-12a) through DR22 and DR23. A trial that reverses the southwest stage's merge order
-  cleared the southwest crossing (top-13d, 4,525), but its force queue, held at the hub's left edge,
-  moved the overflow there; a trial with the queue along the hub's lower edge had not finished its
-  route when this was written. The detailed route of top-13c keeps 13,586 violations, 7,599 of them at
-  the weight store, whose held flops and read multiplexers stand at the placement density of 0.60
-  (runs/top-13-stage-boxes.rst). The feeds cross columns 1 and 4 in the horizontal channels with 340
-  to 453 nets, over the plan of about 200 (DR11).
+- The top's global route overflows: 2,014 after 10 rounds (top-13e), down from 4,585 (top-13c), 12,086
+  (top-12b) and 30,230 (top-12a) through DR22 and DR23; the southwest and south crossings are clear, and
+  what is left sits at the east crossing and the hub's left edge. The detailed route of top-13c (the
+  last one run) keeps 13,586 violations, 7,599 of them at the weight store, whose held flops and read
+  multiplexers stand at the placement density of 0.60 (runs/top-13-stage-boxes.rst). No routed top has
+  the present RTL and settings (top-13e's, with the scan link registers). The feeds cross columns 1 and
+  4 in the horizontal channels with 340 to 453 nets, over the plan of about 200 (DR11).
   For the first full pass the flow takes the overflowing route through two rounds of detailed
   routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
   rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
-- The top's scan links through the tiles now stand in its RTL (head registers and tile-to-tile links), so
-  that sign-off's equivalence and rtl checks see the same tile scan inputs as the layout; on a placed
-  database they pass 6 of 6, and the scan shift passes, but no routed top carries them yet
+- The top's scan links through the tiles now stand in its RTL (head and link registers and tile-to-tile
+  links), so that sign-off's equivalence and rtl checks see the same tile scan inputs as the layout; on
+  placed databases they pass 6 of 6, and the scan shift passes, but no routed top carries them yet, and
+  the func timing of the head-to-link paths has not been read on a database with a clock tree
   (runs/top-13-stage-boxes.rst).
 - Changes to `flow/tcl/global_route.tcl` and `flow/tcl/detail_route.tcl` that only the top uses
   (overflow and round limits) also change inputs of the tile's route stages, so the next whole make
