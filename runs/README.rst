@@ -363,3 +363,14 @@ stage that the run did not reach.
      - 46,081
      - 
      - `top-13-stage-boxes.rst`
+   * - top-13f
+     - shehnai_desc
+     - global route, 10 rounds
+     - -200.5 (clock tree)
+     - -917.6
+     - 16.1
+     - 1,711
+     - 
+     - 46,073
+     - 
+     - `top-13-stage-boxes.rst`

@@ -317,3 +317,28 @@ development build, not routed, no tree):
 
 The func timing of the head-to-link paths (up to about 915 um of wire, one
 cycle) has not been read: this database has no clock tree.
+
+Store spread and a lower placement density (top-13f, not adopted yet)
+=====================================================================
+
+top-13e with the weight store's box widened to x = 2.06 to 2.9 pitches and
+the placement density lowered from 0.60 to 0.45 (settings only), aimed at
+the store, where top-13c's detailed route left most of its violations
+although its global route showed no overflow there.
+
+Tree: SS setup -200.5 ps (TNS -917.6 ps; the scan links' func paths, as in
+top-13e, without the link registers), hold +16.1 ps; FF hold +5.0 ps;
+46,073 cells. Global route, 10 rounds::
+
+    M2    2477677   476216   19.22%   4 / 0 /  298
+    M3    2800970   639205   22.82%   3 / 4 /  715
+    M4    2339274   463806   19.83%   3 / 0 /   95
+    M5    2133705   382174   17.91%   1 / 4 /  420
+    M6    1609524   206504   12.83%   2 / 0 /   65
+    M7    1410276   130724    9.27%   0 / 2 /  118
+    Total                             13 / 10 / 1711
+
+Southwest crossing 168, east crossing 1,277, hub's left edge 4, south
+crossing 0. The settings were not taken into the committed flow: the run
+ended too late in the session for a CI run of the change, and its effect
+on the store's detailed route, which is what it is for, has not been seen.
