@@ -374,3 +374,14 @@ stage that the run did not reach.
      - 46,073
      - 
      - `top-13-stage-boxes.rst`
+   * - top-13g
+     - shehnai_desc
+     - clock tree
+     - -54.1 (clock tree)
+     - -3,320
+     - 15.4
+     - 
+     - 
+     - 46,876
+     - 
+     - `top-13-stage-boxes.rst`

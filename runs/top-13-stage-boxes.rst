@@ -342,3 +342,15 @@ Southwest crossing 168, east crossing 1,277, hub's left edge 4, south
 crossing 0. The settings were not taken into the committed flow: the run
 ended too late in the session for a CI run of the change, and its effect
 on the store's detailed route, which is what it is for, has not been seen.
+
+Clock tree of the committed settings (top-13g)
+==============================================
+
+The placed database of the previous section (top-13e's settings with the
+link registers, commit 5834302) through the clock tree, 4 threads: SS setup
+-54.1 ps (TNS -3,320.3 ps), hold +15.4 ps; FF setup +106.4 ps, hold +4.1 ps;
+46,876 cells. The scan links' func paths no longer appear among the worst.
+The misses are ``force_ready`` into the force queue's head registers
+(-54.1 ps; the queue now stands about 100 um from the force pins, and
+top-13d, with the queue over the pins, had -12.0 ps), the register port's
+captured write data and the store's access rows. Not routed.
