@@ -354,3 +354,19 @@ The misses are ``force_ready`` into the force queue's head registers
 (-54.1 ps; the queue now stands about 100 um from the force pins, and
 top-13d, with the queue over the pins, had -12.0 ps), the register port's
 captured write data and the store's access rows. Not routed.
+
+ECO round on top-13c (stopped)
+==============================
+
+One ECO round was started on top-13c's routed database (6 threads; its
+route bounded by ``flow/shehnai_desc/route_iterations``): ``repair_design``
+inserted 836 buffers on 900 nets; setup repair went from -325.5 ps to about
+-143 ps on the store's write paths and stopped ("Unable to repair all setup
+violations"); hold repair found 360 endpoints and stopped at its cap of
+1,000 hold buffers with -38 ps left on the store's own scan links
+(``weight[...]/SI``). The stage then spent over 40 minutes in
+``flow/tcl/eco.tcl``'s search for nets to strip, which tests every
+instance's box against each changed cell's (about 2,000 changed cells times
+47,000 instances, in Tcl), and was stopped at the end of the session
+without a database. That search needs a spatial index before the top can
+take ECO rounds.
