@@ -364,9 +364,11 @@ inserted 836 buffers on 900 nets; setup repair went from -325.5 ps to about
 -143 ps on the store's write paths and stopped ("Unable to repair all setup
 violations"); hold repair found 360 endpoints and stopped at its cap of
 1,000 hold buffers with -38 ps left on the store's own scan links
-(``weight[...]/SI``). The stage then spent over 40 minutes in
-``flow/tcl/eco.tcl``'s search for nets to strip, which tests every
+(``weight[...]/SI``). After its detailed placement the stage wrote nothing
+more for 71 minutes and was stopped without a database. The next steps in
+``flow/tcl/eco.tcl`` are its search for nets to strip, which tests every
 instance's box against each changed cell's (about 2,000 changed cells times
-47,000 instances, in Tcl), and was stopped at the end of the session
-without a database. That search needs a spatial index before the top can
-take ECO rounds.
+47,000 instances, in Tcl), and the incremental global route, which on an
+overflowing route has no bound on its rounds (top-12b); which of the two
+held it was not seen. Both need attention before the top can take ECO
+rounds: a spatial index for the search, and a route without overflow.
