@@ -376,11 +376,11 @@ stage that the run did not reach.
      - `top-13-stage-boxes.rst`
    * - top-13g
      - shehnai_desc
-     - clock tree
+     - global route, 10 rounds
      - -54.1 (clock tree)
      - -3,320
      - 15.4
-     - 
+     - 3,555
      - 
      - 46,876
      - 

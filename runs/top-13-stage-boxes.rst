@@ -372,3 +372,22 @@ instance's box against each changed cell's (about 2,000 changed cells times
 overflowing route has no bound on its rounds (top-12b); which of the two
 held it was not seen. Both need attention before the top can take ECO
 rounds: a spatial index for the search, and a route without overflow.
+
+Global route of the committed settings (top-13g)
+------------------------------------------------
+
+top-13g's tree through global route, 10 rounds, about 20 minutes::
+
+    M2    2478200   460219   18.57%   6 / 1 /  791
+    M3    2800970   644171   23.00%   2 / 3 / 1577
+    M4    2339274   437915   18.72%   4 / 0 /  209
+    M5    2133705   403103   18.89%   1 / 5 /  571
+    M6    1609524   207972   12.92%   4 / 1 /  188
+    M7    1410276   145759   10.34%   0 / 3 /  219
+    Total                             17 / 13 / 3555
+
+Southwest crossing 105, east crossing 1,301, hub's left edge 769, south
+crossing 0, and a new bin of 460 at x = 97 to 130 um, y = 292 to 324 um
+(the vertical channel beside tile 10's broadcast pins). That is 1,541 more
+than top-13e, from the same settings but for the link registers; what
+caused it has not been read yet.
