@@ -388,6 +388,6 @@ top-13g's tree through global route, 10 rounds, about 20 minutes::
 
 Southwest crossing 105, east crossing 1,301, hub's left edge 769, south
 crossing 0, and a new bin of 460 at x = 97 to 130 um, y = 292 to 324 um
-(the vertical channel beside tile 10's broadcast pins). That is 1,541 more
+(the vertical channel beside the load pins of tiles 10 and 11). That is 1,541 more
 than top-13e, from the same settings but for the link registers; what
 caused it has not been read yet.
