@@ -31,7 +31,10 @@ foreach scene_corner $corners {
 # are estimated from those.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -start_incremental
+# The incremental route's rip-up rounds are bounded as the stage's own global route's are: on a
+# route that still overflows they would not end (top-12b).
+set eco_route_rounds [expr {[info exists global_route_rounds] ? $global_route_rounds : 50}]
+global_route -start_incremental -congestion_iterations $eco_route_rounds
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
@@ -58,6 +61,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "eco: [llength $changed] new or changed cells placed at [clock format [clock seconds] -format %T]"
 
 # Nets to strip: every net on a changed cell, and on cells within a row of one.
 set margin [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
@@ -71,6 +75,22 @@ proc strip_inst_nets {inst} {
     }
   }
 }
+# Instances are binned on a grid of 10 um, so that each changed cell is tested only against the
+# cells in its own and the neighbouring bins (a search over every instance for each changed cell
+# took over an hour at the top).
+set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock]} {
+    continue
+  }
+  set obox [$other getBBox]
+  for {set bx [expr {[$obox xMin] / $bin_size}]} {$bx <= [$obox xMax] / $bin_size} {incr bx} {
+    for {set by [expr {[$obox yMin] / $bin_size}]} {$by <= [$obox yMax] / $bin_size} {incr by} {
+      dict lappend bins "$bx $by" $other
+    }
+  }
+}
 foreach inst $changed {
   strip_inst_nets $inst
   set box [$inst getBBox]
@@ -78,11 +98,21 @@ foreach inst $changed {
   set y0 [expr {[$box yMin] - $margin}]
   set x1 [expr {[$box xMax] + $margin}]
   set y1 [expr {[$box yMax] + $margin}]
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
-      if {![[$other getMaster] isBlock]} {
-        strip_inst_nets $other
+  set seen [dict create]
+  for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        if {[dict exists $seen $other]} {
+          continue
+        }
+        dict set seen $other 1
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
+          strip_inst_nets $other
+        }
       }
     }
   }
@@ -110,7 +140,7 @@ dict for {id net} $strip {
   }
 }
 # The few rerouted nets may meet local congestion against the routed wires, which the detailed router clears.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_${target}.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $eco_route_rounds -congestion_report_file $build/reports/congestion_${target}.rpt
 global_connect
 puts "eco: [llength $changed] new or changed cells, wires of $stripped nets removed"
 write_db $build/${target}_unrouted.odb
