@@ -373,6 +373,18 @@ overflowing route has no bound on its rounds (top-12b); which of the two
 held it was not seen. Both need attention before the top can take ECO
 rounds: a spatial index for the search, and a route without overflow.
 
+The search now bins the instances on a 10 um grid and tests each changed
+cell only against its own and the neighbouring bins, and the incremental
+route takes the level's bound on rip-up rounds (``global_route_rounds``).
+The stage's repair and strip part (``flow/tcl/eco.tcl``, 6 threads) was run
+again on top-13c's routed database and wrote its unrouted database in about
+6 minutes: ``repair_design`` 836 buffers; setup repair from -325.5 ps to
+-58.3 ps (``nbr_ready``; "Unable to repair all setup violations"); hold
+repair from -63.4 ps (the store's scan links) to +5.0 ps with 1,000 buffers;
+2,321 new or changed cells legalized without failure; wires of 14,303 nets
+removed. The detailed route of that ECO was not run: top-13c predates the
+scan links and is not the design to close.
+
 Global route of the committed settings (top-13g)
 ------------------------------------------------
 
