@@ -306,3 +306,20 @@ Change called for by the top's global route
        tiles 0 and 1 first); the bench on the new RTL (14 of 14); sign-off's
        equivalence and rtl checks on placed databases (6 of 6), not yet on a
        routed top. The overflow left at the east crossing is open (DR11).
+   * - DR24
+     - serious
+     - The east stage merged its upper pair (tiles 8 and 9) first and ORed
+       that bus with the lower pair beside the lower pair's pins. A tile's
+       result pins lie on the upper third of its edge, so the lower pair's
+       sit at the mouth of their channel, right under the stage: that mouth
+       carried the upper pair's bus down and the merged bus back up beside
+       the broadcast and load bus, and held 1,295 of top-14a's 3,530
+       global-route overflow.
+     - ``channel_stage`` takes ``PAIR_JOIN``: each pair is merged beside its
+       own pins and the two pair buses are joined at the stage. The east
+       stage, which stands between its pairs, uses it; the others keep the
+       chain. No register changes.
+     - The bench on the new RTL (14 of 14), coverage and mutants;
+       sign-off's equivalence and rtl checks on top-14b's tree database (6
+       of 6 each); global route of top-14b (83 of overflow left at that
+       crossing).

@@ -108,7 +108,13 @@ northwest group's beside the northwest stage (``u_west_merge``), so that one
 west bus crosses column 1, and the hub ORs the four buses into the merge
 register. The southwest stage merges tiles 0 and 1 first, beside their pins,
 and then tiles 6 and 7, so that its bus runs up the channel to the west
-merge once. A plain OR is enough because a tile holds ``res_data`` at zero
+merge once. The east stage, whose result leaves west from its box between
+its two pairs, merges tiles 4 and 5 beside their pins and tiles 8 and 9
+beside theirs, and joins the two pair buses at the stage
+(``channel_stage`` parameter ``PAIR_JOIN``), so that the mouth of the
+lower pair's channel, where tiles 4 and 5 have their result pins, carries
+one result bus and not the upper pair's bus down and the merged bus back
+up. A plain OR is enough because a tile holds ``res_data`` at zero
 while ``res_valid`` is low, and one tile is selected at a time. A result therefore reaches the output queue two cycles
 later than with a single hub merge. The sequencer still reserves one queue
 entry when it issues a result step (DR5), since nothing between the issue
@@ -1232,7 +1238,9 @@ Stage flops stand off the tile pins: the southwest and east stages in the
 channel at y = P on the hub side of their crossing, the south stage in the
 hub above its crossing, and the northwest and north stages in the vertical
 channel beside row 2. The force queue stands along the hub's lower edge,
-about 100 µm from the force pins. The x = 2P channel beside row 0 faces no tile pins
+about 100 µm from the force pins, and its head registers, which drive the
+force port and take ``force_ready`` as their load enable, stand in the
+x = 2P channel right above the force pins. The x = 2P channel beside row 0 faces no tile pins
 and carries the force bus to the south edge.
 
 Pins

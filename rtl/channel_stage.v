@@ -1,6 +1,10 @@
 // Channel register stage between the hub and one group of tiles.
 module channel_stage #(
-    parameter TILES = 4
+    parameter TILES = 4,
+    // Four tiles only: 0 merges the far pair into the near pair's gate (a chain, for a stage whose
+    // result leaves past the near pair), 1 merges each pair at its own pins and joins the two pair
+    // buses at the stage (for a stage that stands between its pairs).
+    parameter PAIR_JOIN = 0
 ) (
     input  wire                 clk,
 
@@ -54,12 +58,32 @@ end
 // GROUP MERGE
 // A tile holds res_data at zero while res_valid is low, so a plain OR merges the group.
 // The OR is built in the order of the channel: tiles 0 and 1 face each other across it, and so do
-// tiles 2 and 3, a row further from the stage or on its other side. The far pair is merged where
-// its pins are, and that one bus is merged with the near pair where theirs are, so the channel
-// carries one 128-bit result bus beside the broadcast instead of one for each tile. The merge
-// cells are kept as their own modules, or synthesis would fold them into one OR4 for each bit.
+// tiles 2 and 3, a row further from the stage or on its other side. With PAIR_JOIN at 0 the far
+// pair is merged where its pins are, and that one bus is merged with the near pair where theirs are,
+// so the channel carries one 128-bit result bus beside the broadcast instead of one for each tile.
+// With PAIR_JOIN at 1 each pair is merged where its pins are and the two pair buses are joined at
+// the stage, so that no pair's bus runs into the other pair's channel and back. The merge cells
+// are kept as their own modules, or synthesis would fold them into one OR4 for each bit.
 generate
-    if (TILES == 4) begin : g_four
+    if (TILES == 4 && PAIR_JOIN != 0) begin : g_join
+        wire [127:0] low_pair;
+        wire [127:0] high_pair;
+        result_or2 u_low (
+            .a (res_data[0 +: 128]),
+            .b (res_data[128 +: 128]),
+            .y (low_pair)
+        );
+        result_or2 u_high (
+            .a (res_data[256 +: 128]),
+            .b (res_data[384 +: 128]),
+            .y (high_pair)
+        );
+        result_or2 u_join (
+            .a (low_pair),
+            .b (high_pair),
+            .y (merged)
+        );
+    end else if (TILES == 4) begin : g_four
         wire [127:0] far_pair;
         result_or2 u_far (
             .a (res_data[256 +: 128]),

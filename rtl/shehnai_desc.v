@@ -408,7 +408,11 @@ channel_stage #(.TILES(2)) u_channel_south (
     .group_data     (group_data[511:384])
 );
 
-channel_stage #(.TILES(4)) u_channel_east (
+// The east stage stands in the channel between its pairs, on the hub side of the crossing, and its
+// result leaves west from there: each pair is merged at its own pins and the two buses are joined at
+// the stage, so that the lower pair's channel, whose result pins lie at its mouth, carries one
+// result bus and not the upper pair's bus down and the merged bus back up.
+channel_stage #(.TILES(4), .PAIR_JOIN(1)) u_channel_east (
     .clk            (clk),
     .hub_weight     (hub_weight),
     .hub_bias       (hub_bias),
