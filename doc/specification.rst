@@ -1240,7 +1240,8 @@ hub above its crossing, and the northwest and north stages in the vertical
 channel beside row 2. The force queue stands along the hub's lower edge,
 about 100 µm from the force pins, and its head registers, which drive the
 force port and take ``force_ready`` as their load enable, stand in the
-x = 2P channel right above the force pins. The x = 2P channel beside row 0 faces no tile pins
+x = 2P channel right above the force pins, with the gates between
+``force_ready`` and those registers. The x = 2P channel beside row 0 faces no tile pins
 and carries the force bus to the south edge.
 
 Pins
@@ -1290,7 +1291,11 @@ channels can be reached with balanced branches. The top tree drives the
 ``clk`` pins of all tiles and the hub registers. Each tile's own tree adds the
 same insertion in each copy, about 250 to 295 ps at SS in the first trial
 tree, so the top balances its leaves at the tile pins against the tile's
-insertion. The balance shows only in flat timing. Clock gates are ICGx1 cells
+insertion. The balance shows only in flat timing. The port budgets count
+from the mean clock arrival at the top's registers, and the registers on port
+paths must lie within 5% of the period of it, so a port register that the
+tree clocks early gets a delay buffer on its leaf net. A late one is reported
+and left. Clock gates are ICGx1 cells
 behind a wrapper module, with the test enable on ``scan_en``. The stall and
 the accumulator-row enables gate the clock.
 
@@ -1306,7 +1311,8 @@ the floorplan and stitched by placement, so chains follow the layout:
 * The links through the tiles are fixed in the top's RTL, so that the tiles'
   scan inputs are the same in the RTL and the layout. Each ``clk`` chain
   enters through a head register (``scan_head``) beside its ``scan_in`` pin
-  and a link register (``scan_link``) beside its first tile's scan pins,
+  and a link register (``scan_link``) halfway between the head and its
+  first tile's scan pins, in the nearest channel or in the hub,
   runs through the four chains of two facing tiles, and then through the
   top's own flops, which placement stitches, to ``scan_out``:
 

@@ -74,11 +74,26 @@ set scan_head_box {0.60 379.35 10.00 388.26}
 # The force queue stands along the hub's lower edge, about 100 um from the force pins: force_ready
 # has 417 ps from its pin to the queue's head registers, which top-13c missed by 60 ps with the queue
 # further into the hub. Held at the hub's left edge, beside the store and the feed buffers, it walled
-# off the traffic into the west channels (top-13d).
+# off the traffic into the west channels (top-13d). The store's box reaches 2.9 pitches: at 2.6, with
+# placement density 0.60, top-13c's detailed route left 7,599 violations at the store's held flops and
+# read multiplexers, and the hub's left edge kept 769 of top-13g's global-route overflow (4 in top-13f
+# and none in top-14a with the wider box and density 0.45).
 set hub_blocks {
-  u_weight_store               {2.06 1.2 2.6 1.8}
+  u_weight_store               {2.06 1.2 2.9 1.8}
   u_result_merge.u_force_queue {2.5 1.0 2.85 1.2}
 }
+
+# FORCE QUEUE HEAD
+# Box in um that holds the force queue's head registers (head_data, head_valid) in the pinless
+# channel at x = 2P beside row 0, right above the force pins. force_ready enables all 129 of them
+# within the 417 ps left from its pin; with the head at the hub's lower edge, about 220 um of wire
+# from the pins, top-13g missed that by 54.1 ps after the tree. The rest of the queue stays in its
+# hub box; the store's read bus reaches the head within a whole cycle.
+set force_head_box {254.94 1.0 263.84 30.0}
+# The gates within force_cone_depth levels behind force_ready, held in the box above the head
+# registers' box, in the same channel.
+set force_cone_depth 4
+set force_cone_box {254.94 30.5 263.84 50.0}
 
 # PINS
 set west_pins {nbr_valid nbr_ready nbr_data reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en test_mode scan_in scan_out}
@@ -110,7 +125,7 @@ set asynchronous_inputs {rst_n reg_rst_n}
 set timing_driven_placement 0
 set max_wire_length 150
 set setup_repair_margin 20           ;# ps of setup slack that repair aims for
-set place_density 0.60
+set place_density 0.45
 set clock_period 888
 
 # CLOCK TREE
@@ -127,6 +142,10 @@ set macro_cluster_diameter 40        ;# um
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set tile_clock_tolerance 10          ;# ps, tile registers early against the top's mean
 set tile_clock_rounds 8
+# Registers on port paths that come early against the mean get delay buffers (sign-off holds them
+# within 5% of the period, 44.4 ps).
+set port_clock_tolerance 20          ;# ps
+set port_clock_rounds 8
 
 # ROUTING
 # M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.

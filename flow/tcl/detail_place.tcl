@@ -9,7 +9,9 @@ source $platform/setRC.tcl
 read_sdc flow/sdc/${level}_func.sdc
 
 # DETAILED PLACEMENT
-detailed_placement
+# Wider than the default window (500 sites, 100 rows): a max-length buffer that global placement's
+# repair left 26 um inside a tile found no site within it (DPL-0036 on wire2828, top-14d).
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -149,7 +149,7 @@ source flow/tcl/scan_swap.tcl
 # are spread evenly over the rows of a box, with a gap
 # between neighbours, and held (FIRM) through the first global placement. Boxes are in um.
 set dbu [$block getDbUnitsPerMicron]
-proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
+proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""} {given {}}} {
   global dbu
   set block [ord::get_db_block]
   set cell_gap [expr {round(0.54 * $dbu)}]
@@ -164,7 +164,13 @@ proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
     set box [$inst getBBox]
     # Only the unit's own cells: cells of a module kept inside it (a name with '/') are placed freely.
     set name [$inst getName]
-    if {($pattern ne "" ? [string match $pattern $name] :
+    if {[llength $given] > 0} {
+      if {[dict exists $given $name]} {
+        lappend members $inst
+      } elseif {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    } elseif {($pattern ne "" ? [string match $pattern $name] :
          [string match "$prefix.*" $name] && [string first / $name] < 0) &&
         ($exclude eq "" || ![string match $exclude $name])} {
       lappend members $inst
@@ -239,7 +245,49 @@ proc hold_cells {prefix x0 y0 x1 y1 {pattern ""} {exclude ""}} {
 lassign $scan_head_box x0 y0 x1 y1
 hold_cells scan_head $x0 $y0 $x1 $y1 "scan_head*"
 
-# Each link register stands in the channel beside the tile scan input that it drives.
+# Each link register stands halfway between the head box and the tile scan input that it drives,
+# moved out of any tile into the nearest channel, so that both halves of the way fit a cycle: beside
+# the first tile, the head to link path of the chain to tile 4 crossed about 900 um and missed by
+# 166.8 ps after the tree (top-14c).
+proc channel_point {x y size} {
+  global dbu macro_halo
+  set block [ord::get_db_block]
+  set moved 1
+  set rounds 0
+  while {$moved && $rounds < 4} {
+    set moved 0
+    incr rounds
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set bx0 [expr {[$box xMin] / double($dbu) - $macro_halo - $size}]
+      set by0 [expr {[$box yMin] / double($dbu) - $macro_halo - $size}]
+      set bx1 [expr {[$box xMax] / double($dbu) + $macro_halo + $size}]
+      set by1 [expr {[$box yMax] / double($dbu) + $macro_halo + $size}]
+      if {$x <= $bx0 || $x >= $bx1 || $y <= $by0 || $y >= $by1} {
+        continue
+      }
+      set best {}
+      foreach {cx cy} [list $bx0 $y $bx1 $y $x $by0 $x $by1] {
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+          set best [list $d $cx $cy]
+        }
+      }
+      lassign $best d x y
+      set moved 1
+    }
+  }
+  set die [$block getDieArea]
+  set x [expr {max($size, min([$die xMax] / double($dbu) - $size, $x))}]
+  set y [expr {max($size, min([$die yMax] / double($dbu) - $size, $y))}]
+  return [list $x $y]
+}
+
+set head_x [expr {([lindex $scan_head_box 0] + [lindex $scan_head_box 2]) / 2.0}]
+set head_y [expr {([lindex $scan_head_box 1] + [lindex $scan_head_box 3]) / 2.0}]
 foreach inst [$block getInsts] {
   if {![string match "scan_link*" [$inst getName]]} {
     continue
@@ -268,16 +316,13 @@ foreach inst [$block getInsts] {
     error "scan links: [$inst getName] reaches no tile"
   }
   lassign [$pin getAvgXY] found px py
-  set tile [[$pin getInst] getBBox]
   set px [expr {$px / $dbu}]
   set py [expr {$py / $dbu}]
-  if {$px > ([$tile xMin] + [$tile xMax]) / 2.0 / $dbu} {
-    set x0 [expr {[$tile xMax] / double($dbu) + $macro_halo + 0.3}]
-  } else {
-    set x0 [expr {[$tile xMin] / double($dbu) - $macro_halo - 4.3}]
-  }
+  lassign [channel_point [expr {($head_x + $px) / 2.0}] [expr {($head_y + $py) / 2.0}] 2.5] lx ly
+  puts [format "scan links: %s at %.1f %.1f um, for %s at %.1f %.1f um" [$inst getName] $lx $ly \
+    [[$pin getInst] getName] $px $py]
   set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
-  hold_cells [$inst getName] $x0 [expr {$py - 3.0}] [expr {$x0 + 4.0}] [expr {$py + 3.0}] $pattern
+  hold_cells [$inst getName] [expr {$lx - 2.0}] [expr {$ly - 2.0}] [expr {$lx + 2.0}] [expr {$ly + 2.0}] $pattern
 }
 
 # STAGE FEEDS
@@ -373,7 +418,45 @@ foreach {unit box} $merge_blocks {
 # the register port pins, and the read and write selects crossed 250 um of channel twice.
 foreach {unit box} $hub_blocks {
   lassign $box x0 y0 x1 y1
-  hold_cells $unit [expr {$x0 * $pitch + $macro_halo}] [expr {$y0 * $pitch}] [expr {$x1 * $pitch}] [expr {$y1 * $pitch}]
+  hold_cells $unit [expr {$x0 * $pitch + $macro_halo}] [expr {$y0 * $pitch}] [expr {$x1 * $pitch}] [expr {$y1 * $pitch}] \
+    "" "u_result_merge.u_force_queue.head_*"
 }
+
+# FORCE QUEUE HEAD
+# The head registers leave the queue's hub box for the channel above the force pins.
+lassign $force_head_box x0 y0 x1 y1
+hold_cells force_head $x0 $y0 $x1 $y1 "u_result_merge.u_force_queue.head_*"
+
+# The gates between force_ready and the registers it reaches stand there too: left free, the placer
+# put the head's load enable logic between the pin and the hub, and the path from the pin to the
+# head registers took 394 ps of its 324 (top-14c, after the tree).
+set cone [dict create]
+set frontier [list [[$block findBTerm force_ready] getNet]]
+for {set depth 0} {$depth < $force_cone_depth && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {[dict size $cone] == 0} {
+  error "force cone: no gate behind force_ready"
+}
+lassign $force_cone_box x0 y0 x1 y1
+hold_cells force_cone $x0 $y0 $x1 $y1 "" "" $cone
 
 write_db $build/2_1_floorplan.odb
