@@ -385,3 +385,58 @@ stage that the run did not reach.
      - 46,876
      - 
      - `top-13-stage-boxes.rst`
+   * - top-14a
+     - shehnai_desc
+     - global route, 10 rounds
+     - -66.8 (clock tree)
+     - -4,492
+     - 14.6
+     - 3,530
+     - 
+     - 47,148
+     - 
+     - `top-14-pair-join.rst`
+   * - top-14b
+     - shehnai_desc
+     - global route, 10 rounds
+     - -81.2 (clock tree)
+     - -9,546
+     - 14.2
+     - 1,585
+     - 
+     - 46,614
+     - 
+     - `top-14-pair-join.rst`
+   * - top-14c
+     - shehnai_desc
+     - global route, 10 rounds
+     - -166.8 (clock tree)
+     - -8,408
+     - 16.5
+     - 12,646
+     - 
+     - 46,290
+     - 
+     - `top-14-pair-join.rst`
+   * - top-14d
+     - shehnai_desc
+     - global placement (detailed placement failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top-14-pair-join.rst`
+   * - top-14e
+     - shehnai_desc
+     - global route, 10 rounds
+     - -6.4 (clock tree)
+     - -6.5
+     - -12.2
+     - 785
+     - 
+     - 46,184
+     - 
+     - `top-14-pair-join.rst`

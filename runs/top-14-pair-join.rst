@@ -1,0 +1,177 @@
+=================================================================
+Top: store spread, east pair join, force head, port clock balance
+=================================================================
+
+Runs of the top after top-13g, each from the committed tile views of
+tile-10c (``TILE_VIEW_TARGET=``), at 8 threads unless a section says
+otherwise. Overflow is the global route's after its 10 bounded rounds.
+Bins are 32.4 um squares read from ``reports/congestion.rpt``.
+
+Store spread and lower density on the committed design (top-14a)
+================================================================
+
+top-13f's two settings (the weight store's box to x = 2.06 to 2.9 pitches,
+placement density 0.45) on the committed design with the scan link
+registers. Tree: SS setup -66.8 ps (TNS -4,491.8 ps), hold +14.6 ps; FF
+hold +2.9 ps; 47,148 cells. The worst paths are ``force_ready`` into the
+force queue's head registers. Global route::
+
+    M2    2477659   479955   19.37%   5 / 0 /  406
+    M3    2800970   650392   23.22%   1 / 4 / 1913
+    M4    2339274   471831   20.17%   2 / 0 /  141
+    M5    2133705   377362   17.69%   1 / 4 /  754
+    M6    1609524   197448   12.27%   2 / 1 /   50
+    M7    1410276   126893    9.00%   0 / 3 /  266
+    Total                             11 / 12 / 3530
+
+The hub's left edge is clear (769 in top-13g), as in top-13f. The east
+crossing keeps 1,295 (x = 583 to 680 um, y = 97 to 130 um) and the
+northwest crossing holds 1,881 (x = 97 to 162 um, y = 259 to 324 um).
+
+Cause at the east crossing, read from the congestion report's nets and the
+tile's pin order: nearly all of it is vertical, at x = 639 to 657 um and
+y = 103 to 121 um, the mouth of the channel that tiles 4 and 5 face. A
+tile's result pins lie on the upper third of its edge (y = 77.6 to 114.9 um
+of 119.6), so the row-0 tiles' result pins sit right at that mouth. The
+stage merged tiles 8 and 9 (the row above) first and ORed that bus with
+tiles 4 and 5 beside their pins, so the mouth carried the upper pair's bus
+down and the merged bus back up, beside the broadcast and load bus that
+goes down to the lower pair's pins (``u_channel_east.merged`` is among the
+report's nets there).
+
+Its detailed route ran for 28 minutes (8 threads; round 0 at 80% with
+23,156 violations, 18 GB) and was stopped once
+top-14b's global route had shown the cure at the east crossing.
+
+East pair join and force head above the pins (top-14b)
+======================================================
+
+top-14a with two changes:
+
+- RTL: ``channel_stage`` takes ``PAIR_JOIN``; with it set, each pair is
+  merged beside its own pins and the two pair buses are joined at the
+  stage. The east stage uses it. No register changes; bench 14 of 14,
+  coverage and mutants pass (``signoff --only lock,design,bench`` and
+  ``--only coverage,mutants`` on this tree).
+- The force queue's head registers (129) are held in the pinless x = 2P
+  channel right above the force pins (x = 254.94 to 263.84 um, y = 1 to
+  30 um), the rest of the queue in its hub box.
+
+Tree: SS setup -81.2 ps (TNS -9,546.3 ps), hold +14.2 ps; FF hold
++5.0 ps; 46,614 cells. ``force_ready`` still misses the head registers by
+69.4 ps: the tree clocks them at 608.7 ps against the top registers' mean
+of 710.4 ps, from which the port budgets count, so the move gained no
+time; ``scan_head[7]`` to ``scan_link[7]`` misses by 81.2 ps. Global
+route::
+
+    M2    2477513   483705   19.52%   4 / 0 /  637
+    M3    2800970   638322   22.79%   1 / 3 /  497
+    M4    2339274   450716   19.27%   3 / 0 /   85
+    M5    2133705   376402   17.64%   0 / 3 /  248
+    M6    1609524   189670   11.78%   2 / 0 /   52
+    M7    1410276   127336    9.03%   0 / 2 /   66
+    Total                             10 /  8 / 1585
+
+The east crossing falls from 1,295 to 83. The northwest crossing keeps 825,
+vertical, at x = 120 to 147 um and y = 259 to 276 um: the northwest stage's
+box in the vertical channel beside row 2 (x = 125.34 to 134.24 um, y =
+239.2 to 279.2 um), where the row-2 tiles' broadcast pins lie (y = 1.2 to
+37.6 um of the tile's edge, the lower end), with the stage's merged result
+bus coming down from the row-2 result pins (``u_channel_northwest.merged``
+is the most frequent named net in those bins). The settings' comment that
+the row-2 tiles did not use the lower stretch of that channel was wrong.
+Global route setup at SS: -123.9 ps, from the store's read registers into
+the moved head registers, about 220 um away.
+
+Northwest stage in the channel below row 2 (top-14c, not adopted)
+=================================================================
+
+top-14b with the northwest stage's box moved into the horizontal channel
+below row 2, east of its crossing (x = 135.4 to 185.4 um, y = 249.75 to
+258.66 um), and the west merge further east (x = 190 to 220 um), with the
+port register clock balance of the tree stage (next section) in.
+
+Tree: SS setup -166.8 ps (TNS -8,408.3 ps), hold +16.5 ps; FF hold
+-27.6 ps; 46,290 cells. Global route: 12,646 of overflow, 11,090 of it
+horizontal, 11,416 within x = 130 to 194 um, y = 227 to 292 um: that channel
+already carries the most nets across column 1 (447 in top-13c), and the
+stage's cells there left the gcells under them without horizontal
+capacity. The northwest stage went back to its box beside row 2; its
+detailed route was stopped at once.
+
+The tree of this run showed two more misses:
+
+- ``scan_head[7]`` to ``scan_link[7]``, -166.8 ps: the link register stood
+  beside tile 4's scan pins, about 900 um of wire from the head beside the
+  scan pins (770 ps of wire and buffers), and the head registers came
+  156 ps after the mean. The link registers now stand halfway, moved out of
+  any tile into the nearest channel (both halves of chain 7 about 450 um).
+- ``force_ready`` to the head registers, -78.1 ps, with the head registers
+  near the mean: of the 324 ps that the input budget leaves after the
+  uncertainty, the setup time and the early derate on the capture clock,
+  the path took 394 ps, 85 ps of it on one wire: the placer had put the
+  head's load enable gates between the pins and the hub. The gates within
+  four levels behind ``force_ready`` (196 cells) are now held in a box
+  right above the head registers.
+
+Port register clock balance
+===========================
+
+Sign-off holds every register on a port path within 5% of the period
+(44.4 ps) of the mean clock arrival. ``flow/tcl/clock_balance.tcl`` now
+finds the ``clk`` registers on port paths (fan-out of the inputs but the
+test controls, fan-in of the outputs, with ``scan_en`` and ``test_mode`` at
+0) and puts a delay buffer (``BUFx2_ASAP7_75t_L``) ahead of the early ones
+on each leaf net, round by round, until they lie within 20 ps. Late ones
+are reported and left: a trial that moved them one level up the tree made
+them later still (on top-14a's tree: from +90.4 ps to +205.6 ps for the
+scan head registers), and was dropped. In a session of its own on top-14a's
+tree database the balance found
+578 port registers and delayed 33 on 4 leaf nets, leaving them at -17.7 ps
+to +90.4 ps of the mean; the latest are the scan head registers (+90.4 ps)
+and the gradient input's skid registers (+57.4 ps). In top-14c: -17.4 ps to
++156.2 ps (scan head registers), so the late side stays open for sign-off's
+clock check.
+
+Scan links halfway and force_ready's gates held (top-14d, stopped)
+==================================================================
+
+top-14c with both changes above. Detailed placement failed (DPL-0036): a
+max-length buffer (``wire2828``, on a tile scan output) that global
+placement's repair had put 26 um inside tile 11 found no site within the
+legalizer's default window of 500 sites and 100 rows. The window is now
+1,000 sites and 200 rows (``flow/tcl/detail_place.tcl``). The run was not
+taken further, since it carried top-14c's northwest stage box.
+
+Committed settings (top-14e)
+============================
+
+top-14b with the port register clock balance, the scan link registers
+halfway, ``force_ready``'s gates held above the head registers and the
+wider legalizer window (commits 38e4dc4 and 910be56; the northwest stage in
+its box beside row 2). Floorplan: 196 gates held behind ``force_ready``;
+link registers at 64.7 um (chains 0 to 3), 134.7 um (chain 4), 194.2 um
+(chain 5) and 324.1 um (chains 6 and 7, in the hub), x; the balance left the
+578 port registers at -19.0 ps to +142.0 ps of the mean 701.8 ps (the
+latest are the eight scan head registers; the next, the gradient input's
+skid registers, at +36.2 ps).
+
+Tree: SS setup -6.4 ps (TNS -6.5 ps; the force queue's fill counter),
+hold -12.2 ps; FF setup +113.2 ps, hold -42.3 ps (TNS -736.4 ps); 46,184
+cells. The scan link and ``force_ready`` misses of top-14b and top-14c are
+gone. Global route::
+
+    M2    2477561   482236   19.46%   5 / 0 /  603
+    M3    2800970   636724   22.73%   1 / 3 /   21
+    M4    2339274   453182   19.37%   3 / 0 /   78
+    M5    2133705   376043   17.62%   0 / 4 /   22
+    M6    1609524   193866   12.04%   2 / 0 /   53
+    M7    1410276   131625    9.33%   0 / 2 /    8
+    Total                             11 /  9 /  785
+
+No bin holds more than 135 (the southwest crossing); the east crossing
+keeps 86, and the northwest crossing no longer shows among the largest
+bins. Global-route timing (the stage's repair skipped, as the route
+overflows): SS setup -140.8 ps, from the store's read registers into the
+force queue's head registers 220 um away; FF hold -81.2 ps, from
+``scan_in`` into the late scan head registers.
