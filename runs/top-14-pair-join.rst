@@ -159,7 +159,8 @@ skid registers, at +36.2 ps).
 Tree: SS setup -6.4 ps (TNS -6.5 ps; the force queue's fill counter),
 hold -12.2 ps; FF setup +113.2 ps, hold -42.3 ps (TNS -736.4 ps); 46,184
 cells. The scan link and ``force_ready`` misses of top-14b and top-14c are
-gone. Global route::
+gone. Placement to the tree took 17 minutes and the global route 25 (8
+threads). Global route::
 
     M2    2477561   482236   19.46%   5 / 0 /  603
     M3    2800970   636724   22.73%   1 / 3 /   21
@@ -175,3 +176,33 @@ bins. Global-route timing (the stage's repair skipped, as the route
 overflows): SS setup -140.8 ps, from the store's read registers into the
 force queue's head registers 220 um away; FF hold -81.2 ps, from
 ``scan_in`` into the late scan head registers.
+
+Detailed route and ECO round of top-14e
+=======================================
+
+Detailed route, four rounds (``flow/shehnai_desc/route_iterations``: the
+router's rounds 0 to 3), 8 threads, 1 h 48 min of routing (1 h 51 min for
+the stage), 21.2 GB at its peak::
+
+    round 0   30,009 violations
+    round 1    9,705
+    round 2    9,054
+    round 3    1,389
+
+The 1,389 left (top-13c: 13,586 after three rounds): 727 shorts, 261
+end-of-line keep-outs, 187 metal spacings, 100 cut spacings, 60 end-of-line
+spacings, 51 rechecks, 3 cut shorts; 503 on M3, 266 on M6, 251 on M4, 192
+on M2. By 32.4 um bin: the hub's upper left corner (x = 226 to 292 um,
+y = 227 to 259 um: 287, around the northwest stage's feed buffers), the
+east crossing 148, the southwest crossing 113, the weight store's box
+(x = 259 to 324 um, y = 162 to 227 um: about 310 in four bins), the force
+pins' channel 80.
+
+ECO round 1 on the routed database's extraction (``flow/tcl/eco.tcl``, 8
+threads): ``repair_design`` inserted 949 buffers on 1,024 nets; setup
+repair ended at -3.4 ps (one endpoint, the force queue's write pointer;
+"Unable to repair all setup violations"); hold repair found 880 endpoints
+and inserted 2,757 buffers, leaving -26.5 ps (TNS -364.0 ps) on the scan
+head registers' SI pins, behind their late clock; 4,186 new or changed
+cells were legalized and the wires of 19,139 nets removed, in 6 minutes
+to the unrouted database.

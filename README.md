@@ -11,13 +11,11 @@ neighbor entries and gradients, and merges the results.
 ![Top placement (run top-9): sixteen tiles in the L, the notch at the upper right](runs/top-9-placement.png)
 
 **Status: the tile is signed off (SIGNOFF PASS on tile-10c); the top is not.** Both levels are placed at full size and have clock trees. The tile is
-routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top's
-global route still overflows: 4,585 after 10 rounds in top-13c, down from 12,086 (top-12b) and 30,230 (top-12a), once
-each far channel stage got its own feed buffers, the stages were held off the tile pins, the southwest and northwest
-result buses were merged into one west bus, and the force pins moved to a channel that no tile faces. Its detailed
-route (three rounds, no ECO) keeps 13,586 router violations (27,617 in top-12b), most at the weight store by the hub's
-left edge, and misses setup by 360 ps on the store's write paths. The flow takes an overflowing route on through
-detailed routing, without ECO rounds. RTL freeze has not been declared.
+routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top
+with the present RTL and settings (top-14e, commits 38e4dc4 and 910be56) meets setup after its tree (SS -6.4 ps), leaves
+785 of global-route overflow after 10 rounds (12,086 in top-12b, 30,230 in top-12a) and 1,389 router violations after
+four rounds of detailed routing (13,586 in top-13c); its first ECO round repaired setup to -3.4 ps and hold to -26.5 ps
+on the routed extraction. The flow takes a route with violations on to GDS. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -25,7 +23,7 @@ detailed routing, without ECO rounds. RTL freeze has not been declared.
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps (top-12b); setup -359.8 ps, hold -63.4 ps at FF (top-13c, the flow's final report) | tile-10c, top-12b, top-13c |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps (top-12b); setup -359.8 ps, hold -63.4 ps at FF (top-13c, the flow's final report); top-14e's ECO repair on its routed extraction ended at setup -3.4 ps, hold -26.5 ps (the repair's own figures) | tile-10c, top-12b, top-13c, top-14e |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -67,7 +65,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit 5834302 passed 10 of 10 steps in 45 minutes on this machine (4 flow threads, empty HOME), mostly the two
+A clean clone of commit 910be56 passed 10 of 10 steps in 38 minutes on this machine (4 flow threads, empty HOME), mostly the two
 placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
@@ -81,27 +79,28 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 
 ## Open items
 
-- The top's global route overflows: 2,014 after 10 rounds (top-13e), down from 4,585 (top-13c), 12,086
-  (top-12b) and 30,230 (top-12a) through DR22 and DR23; the southwest and south crossings are clear, and
-  what is left sits at the east crossing and the hub's left edge. The detailed route of top-13c (the
-  last one run) keeps 13,586 violations, 7,599 of them at the weight store, whose held flops and read
-  multiplexers stand at the placement density of 0.60 (runs/top-13-stage-boxes.rst). No routed top has
-  the present RTL and settings (top-13e's, with the scan link registers). The feeds cross columns 1 and
-  4 in the horizontal channels with 340 to 453 nets, over the plan of about 200 (DR11).
-  For the first full pass the flow takes the overflowing route through two rounds of detailed
-  routing to GDS with its router violations, skips the repair on global-route parasitics and the ECO
-  rounds (`flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
-- The top's scan links through the tiles now stand in its RTL (head and link registers and tile-to-tile
-  links), so that sign-off's equivalence and rtl checks see the same tile scan inputs as the layout; on
-  placed databases they pass 6 of 6, and the scan shift passes, but no routed top carries them yet, and
-  the func timing of the head-to-link paths has not been read on a database with a clock tree
-  (runs/top-13-stage-boxes.rst).
-- Changes to `flow/tcl/global_route.tcl` and `flow/tcl/detail_route.tcl` that only the top uses
-  (overflow and round limits) also change inputs of the tile's route stages, so the next whole make
-  reruns the tile from its global route; the tile's stages ran at 6 to 8 threads, so that rerun need
-  not repeat tile-10c exactly.
-- RTL freeze is not declared: the last RTL change (the result merge built in channel order, commit
-  37408c1) was called for by the top's global route, and the top is not routed yet.
+- The top's route keeps violations: top-14e's global route leaves 785 overflow after 10 rounds and its
+  detailed route 1,389 violations after four rounds (727 shorts), most at the hub's upper left corner
+  around the northwest stage's feed buffers, the east and southwest crossings and the weight store
+  (runs/top-14-pair-join.rst). The flow takes a route with violations on through one ECO round to GDS
+  (`route_violations_allowed`, `flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
+  The feeds cross columns 1 and 4 in the horizontal channels with 340 to 453 nets, over the plan of
+  about 200 (DR11). A trial with the northwest stage in the channel below row 2 overflowed by 12,646
+  (top-14c).
+- The tree clocks the eight scan head registers beside the scan pins 142 ps after the mean (top-14e),
+  outside sign-off's port window of 44.4 ps; the flow delays early port registers
+  (`flow/tcl/clock_balance.tcl`) but has no cure for late ones, and hold repair leaves -26.5 ps on
+  their shift inputs. The RTL comment on the scan links still says that each link register stands by
+  its first tile; the floorplan now holds it halfway.
+- The scan links through the tiles stand in the top's RTL; on top-14b's tree database equiv and rtl
+  pass 6 of 6, and the scan shift passes through all 9 chains of top-14e's tree database (523 s).
+- Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
+  bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
+  called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
+  detailed placement; the tile's stages ran at 6 to 8 threads, so that rerun need not repeat tile-10c
+  exactly.
+- RTL freeze is not declared: the last RTL change (the east stage's pair join, commit 38e4dc4) was
+  called for by the top's global route (top-14a), and the routed top has not been through sign-off.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
   (hold -65.6 ps), shift fails on the same hold paths; the routed top's Vt
