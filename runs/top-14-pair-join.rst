@@ -206,3 +206,19 @@ and inserted 2,757 buffers, leaving -26.5 ps (TNS -364.0 ps) on the scan
 head registers' SI pins, behind their late clock; 4,186 new or changed
 cells were legalized and the wires of 19,139 nets removed, in 6 minutes
 to the unrouted database.
+
+The route before its ECO round, to GDS (top-14e-pre)
+====================================================
+
+The ECO round's detailed route (next section) takes long, so the final
+stage and GDS were also run on a copy of the build in which the ECO round is
+skipped (``flow/shehnai_desc/eco_rounds`` set to 0 in that copy only; every
+other input is the committed one), so that sign-off could run on a routed
+top of the present RTL. The flow's final report (``6_1_final``, 6 threads,
+about 2 minutes, then the GDS in about 2 minutes, 355 MB)::
+
+    SS  setup -177.5 ps (TNS -29,242.2 ps)   hold -48.3 ps (TNS -4,761.1 ps)
+    FF  setup  +42.7 ps                       hold -53.0 ps (TNS -11,629.1 ps)
+
+``runs/top-14e-route.png`` is that database's picture, written by the
+flow's ``6_3_picture`` stage (``flow/tcl/save_picture.tcl``).
