@@ -207,10 +207,21 @@ head registers' SI pins, behind their late clock; 4,186 new or changed
 cells were legalized and the wires of 19,139 nets removed, in 6 minutes
 to the unrouted database.
 
+Its detailed route (four rounds at 8 threads) started from 60,253
+violations after round 0 (41 minutes; the stripped nets and the 3,707 new
+buffers against the routed wires), and was killed by the kernel's
+out-of-memory handler 12 minutes into round 1 (at 30%, 51,594 violations,
+22.1 GB resident), when the sign-off run on the copy before the ECO round
+(next section) was started beside it with 6 jobs. The ECO round was not run
+again in the time left, so no routed top has its ECO repair yet. Two
+lessons for the next run: an ECO round that strips 19,000 nets costs as much
+as the first route, and a detailed route of the top must not share the
+machine with a sign-off run.
+
 The route before its ECO round, to GDS (top-14e-pre)
 ====================================================
 
-The ECO round's detailed route (next section) takes long, so the final
+The ECO round's detailed route (previous section) takes long, so the final
 stage and GDS were also run on a copy of the build in which the ECO round is
 skipped (``flow/shehnai_desc/eco_rounds`` set to 0 in that copy only; every
 other input is the committed one), so that sign-off could run on a routed
