@@ -233,3 +233,33 @@ about 2 minutes, then the GDS in about 2 minutes, 355 MB)::
 
 ``runs/top-14e-route.png`` is that database's picture, written by the
 flow's ``6_3_picture`` stage (``flow/tcl/save_picture.tcl``).
+
+Vt and leakage of top-14e-pre (``tools/vt_report.tcl``): 46,184 cells of
+its own, 15.5% SLVT and 57.3% RVT, TT leakage 136.0 uW of its own cells and
+3,096.0 uW with the sixteen tiles (185.0 uW each, tile-10c); utilization of
+the rows beside the macros 0.116.
+
+Sign-off run on top-14e-pre
+---------------------------
+
+``signoff run signoff/shehnai_desc.toml -j 6`` with every check but drc
+(drc in a run of its own beside it), on the final database and GDS above.
+Results as far as the run had come when this record was written::
+
+    PASS  lock, size, design, structure, bench, coverage, gatesim (20 of 20),
+          grid, placement, mutants, power, ir, parasitics, corners,
+          crossings
+    N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+    FAIL  equiv, rtl   6 of 7: only their pending rows, now removed
+    OPEN  electrical   2,370 pins over the 320 ps slew limit at SS
+                       (worst 679 ps), 212 at TT, 19 at FF; one output
+                       at 47.9 fF against 46.1 fF
+    OPEN  slack        func SS setup -177.5 ps (the store's read registers
+                       to the force queue's head registers; 688 of 21,210
+                       endpoints), output setup -23.3 ps (scan_out[4]);
+                       hold -48.3 ps SS, -51.6 ps TT, -53.0 ps FF (719
+                       endpoints at FF); shift the same holds, setup met
+
+So the routed top with the present RTL is equivalent to it (equiv and rtl
+with the macros, 6 of 6 each), and its gate-level simulation passes. The
+timing and slew misses are what the killed ECO round was to repair.

@@ -14,8 +14,10 @@ neighbor entries and gradients, and merges the results.
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top
 with the present RTL and settings (top-14e, commits 38e4dc4 and 910be56) meets setup after its tree (SS -6.4 ps), leaves
 785 of global-route overflow after 10 rounds (12,086 in top-12b, 30,230 in top-12a) and 1,389 router violations after
-four rounds of detailed routing (13,586 in top-13c); its first ECO round repaired setup to -3.4 ps and hold to -26.5 ps
-on the routed extraction. The flow takes a route with violations on to GDS. RTL freeze has not been declared.
+four rounds of detailed routing (13,586 in top-13c). Its ECO round repaired setup to -3.4 ps and hold to -26.5 ps on the
+routed extraction, but its route was killed (out of memory) before it ended, so sign-off ran on the route before the ECO
+round taken to GDS (top-14e-pre): equiv and rtl pass with the macros, gate-level simulation passes, and slack (SS setup
+-177.5 ps, hold -53.0 ps at FF) and slew (2,370 pins at SS) are open. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ on the routed extraction. The flow takes a route with violations on to GDS. RTL 
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top: lock, design, bench, coverage and mutants pass, the layout checks are open | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings and the function checks pass; slack, electrical, routing, drc, lvs, clocks and record open | `signoff/pending`, runs/top-14-pair-join.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -92,8 +94,13 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   (`flow/tcl/clock_balance.tcl`) but has no cure for late ones, and hold repair leaves -26.5 ps on
   their shift inputs. The RTL comment on the scan links still says that each link register stands by
   its first tile; the floorplan now holds it halfway.
-- The scan links through the tiles stand in the top's RTL; on top-14b's tree database equiv and rtl
-  pass 6 of 6, and the scan shift passes through all 9 chains of top-14e's tree database (523 s).
+- The scan links through the tiles stand in the top's RTL; on the routed top-14e-pre sign-off's equiv and
+  rtl pass 6 of 6 with the macros, and the scan shift passes through all 9 chains of top-14e's tree
+  database (523 s); the scan shift has not been run on its routed netlist.
+- top-14e's ECO round (repair on the routed extraction, then the route of 19,139 stripped nets) was
+  killed by the out-of-memory handler in its route's round 1, when a sign-off run started beside it;
+  its round 0 had ended with 60,253 violations, so an ECO round that strips that many nets costs as
+  much as the first route. No routed top carries an ECO repair yet.
 - Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
   bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
