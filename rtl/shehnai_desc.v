@@ -439,11 +439,12 @@ channel_stage #(.TILES(4), .PAIR_JOIN(1)) u_channel_east (
 );
 
 // SCAN LINKS
-// Each clk chain enters through a head register beside its scan_in pin and a link register by its
-// first tile, then runs through the four chains of two facing tiles, in the order below; layout
-// stitches the top's own flops behind the second tile, up to scan_out. The links stand here so that
-// the tiles' scan inputs are the same in the RTL and in the layout. The link register splits the way
-// across the die: from the head straight to tile 4 the func path missed by 197 ps.
+// Each clk chain enters through a head register beside its scan_in pin and a link register that the
+// floorplan holds halfway to its first tile, then runs through the four chains of two facing tiles,
+// in the order below; layout stitches the top's own flops behind the second tile, up to scan_out. The
+// links stand here so that the tiles' scan inputs are the same in the RTL and in the layout. The link
+// register splits the way across the die: from the head straight to tile 4 the func path missed by
+// 197 ps, and with the link register beside tile 4 the head-to-link half missed by 167 ps.
 //   chain 0: T13, T14   chain 1: T10, T11   chain 2: T6, T7    chain 3: T0, T1
 //   chain 4: T12, T15   chain 5: T2, T3     chain 6: T8, T9    chain 7: T4, T5
 always @(posedge clk) begin
