@@ -2,7 +2,9 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Figures are
+Every run that decided something has a record beside this table. RTL freeze is
+declared at commit c141046, the RTL of top-14e; later RTL changes need a reason from a
+report, a review or a failing test. Figures are
 at the slow corner (SS 0.63 V 100 C, 888 ps, 5% derates, 27 ps setup
 uncertainty) with scan flops and clock gates in, from the placed database
 with placement parasitics, unless a record says otherwise. A blank cell is a

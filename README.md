@@ -17,7 +17,7 @@ with the present RTL and settings (top-14e, commits 38e4dc4 and 910be56) meets s
 four rounds of detailed routing (13,586 in top-13c). Its ECO round repaired setup to -3.4 ps and hold to -26.5 ps on the
 routed extraction, but its route was killed (out of memory) before it ended, so sign-off ran on the route before the ECO
 round taken to GDS (top-14e-pre): equiv and rtl pass with the macros, gate-level simulation passes, and slack (SS setup
--177.5 ps, hold -53.0 ps at FF) and slew (2,370 pins at SS) are open. RTL freeze has not been declared.
+-177.5 ps, hold -53.0 ps at FF) and slew (2,370 pins at SS) are open. **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
@@ -106,8 +106,10 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
   detailed placement; the tile's stages ran at 6 to 8 threads, so that rerun need not repeat tile-10c
   exactly.
-- RTL freeze is not declared: the last RTL change (the east stage's pair join, commit 38e4dc4) was
-  called for by the top's global route (top-14a), and the routed top has not been through sign-off.
+- RTL freeze is declared at commit c141046: its RTL is that of the routed top-14e (the last logic change,
+  the east stage's pair join in commit 38e4dc4, was called for by top-14a's global route; c141046 changes
+  only a comment). The misses left in top-14e-pre's sign-off run are in placement, routing and
+  repair, not in the RTL. A later RTL change needs a reason from a report, a review or a failing test.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
   (hold -65.6 ps), shift fails on the same hold paths; the routed top's Vt
