@@ -248,7 +248,7 @@ Results as far as the run had come when this record was written::
 
     PASS  lock, size, design, structure, bench, coverage, gatesim (20 of 20),
           grid, placement, mutants, power, ir, parasitics, corners,
-          crossings
+          crossings, exceptions, constrained, sdc
     N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
     FAIL  equiv, rtl   6 of 7: only their pending rows, now removed
     OPEN  electrical   2,370 pins over the 320 ps slew limit at SS
@@ -259,6 +259,17 @@ Results as far as the run had come when this record was written::
                        endpoints), output setup -23.3 ps (scan_out[4]);
                        hold -48.3 ps SS, -51.6 ps TT, -53.0 ps FF (719
                        endpoints at FF); shift the same holds, setup met
+    OPEN  clocks       port skew 164.6 ps at SS against 44.4 ps:
+                       scan_head[0] at 827.9 ps, mean 663.3 ps; 226 of
+                       576 port registers over at SS, 210 at FF
+
+Sign-off's mean clock arrival (663.3 ps at SS) lies 39 ps below the mean
+that the flow's clock balance aims at (701.8 ps, the top's registers in the
+tree stage's estimate), so the port registers that the flow delayed came out
+late against sign-off's window; the balance must take sign-off's mean.
+
+The scan shift check on top-14e-pre's routed netlist passes on all 9
+chains (``tools/check_scan.py``, 874 s).
 
 So the routed top with the present RTL is equivalent to it (equiv and rtl
 with the macros, 6 of 6 each), and its gate-level simulation passes. The

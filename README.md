@@ -35,7 +35,7 @@ round taken to GDS (top-14e-pre): equiv and rtl pass with the macros, gate-level
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings and the function checks pass; slack, electrical, routing, drc, lvs, clocks and record open | `signoff/pending`, runs/top-14-pair-join.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings, sdc, constrained, exceptions and the function checks pass; slack, electrical and clocks (port skew 164.6 ps) open; routing, drc, lvs and record open, not all run to their end (runs/top-14-pair-join.rst) | `signoff/pending`, runs/top-14-pair-join.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -89,14 +89,13 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   The feeds cross columns 1 and 4 in the horizontal channels with 340 to 453 nets, over the plan of
   about 200 (DR11). A trial with the northwest stage in the channel below row 2 overflowed by 12,646
   (top-14c).
-- The tree clocks the eight scan head registers beside the scan pins 142 ps after the mean (top-14e),
-  outside sign-off's port window of 44.4 ps; the flow delays early port registers
-  (`flow/tcl/clock_balance.tcl`) but has no cure for late ones, and hold repair leaves -26.5 ps on
-  their shift inputs. The RTL comment on the scan links still says that each link register stands by
-  its first tile; the floorplan now holds it halfway.
+- Port clock skew: sign-off reads 164.6 ps at SS against 44.4 ps on top-14e-pre (226 of 576 port
+  registers over). The tree clocks the eight scan head registers beside the scan pins about 160 ps
+  late, and the flow's clock balance (`flow/tcl/clock_balance.tcl`), which delays early port registers
+  and leaves late ones, aims at its own mean of the top's registers, 39 ps above sign-off's mean.
 - The scan links through the tiles stand in the top's RTL; on the routed top-14e-pre sign-off's equiv and
   rtl pass 6 of 6 with the macros, and the scan shift passes through all 9 chains of top-14e's tree
-  database (523 s); the scan shift has not been run on its routed netlist.
+  database (523 s) and of top-14e-pre's routed netlist (874 s).
 - top-14e's ECO round (repair on the routed extraction, then the route of 19,139 stripped nets) was
   killed by the out-of-memory handler in its route's round 1, when a sign-off run started beside it;
   its round 0 had ended with 60,253 violations, so an ECO round that strips that many nets costs as
