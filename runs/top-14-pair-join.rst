@@ -263,6 +263,13 @@ Results as far as the run had come when this record was written::
                        scan_head[0] at 827.9 ps, mean 663.3 ps; 226 of
                        576 port registers over at SS, 210 at FF
 
+The run did not reach its verdict: after sdc, about 90 minutes in, the
+kernel's out-of-memory handler killed the sign-off process (21.8 GB
+resident), and before that the drc run beside it (6.4 GB; its windows had
+run for about 40 minutes without a result). macros, routing, lvs, levels,
+goals, faults, record and drc were therefore not judged in this run; a
+second run with only those checks was started afterwards (below).
+
 Sign-off's mean clock arrival (663.3 ps at SS) lies 39 ps below the mean
 that the flow's clock balance aims at (701.8 ps, the top's registers in the
 tree stage's estimate), so the port registers that the flow delayed came out
