@@ -67,7 +67,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit 910be56 passed 10 of 10 steps in 38 minutes on this machine (4 flow threads, empty HOME), mostly the two
+A clean clone of commit 910be56 passed 10 of 10 steps in 38 minutes on this machine (4 flow threads, empty HOME); later commits change records, the README, the pending list and one RTL comment (c141046), after which the top's bench, coverage and mutants were run again and pass. The time goes mostly to the two
 placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
