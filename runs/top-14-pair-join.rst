@@ -267,8 +267,10 @@ The run did not reach its verdict: after sdc, about 90 minutes in, the
 kernel's out-of-memory handler killed the sign-off process (21.8 GB
 resident), and before that the drc run beside it (6.4 GB; its windows had
 run for about 40 minutes without a result). macros, routing, lvs, levels,
-goals, faults, record and drc were therefore not judged in this run; a
-second run with only those checks was started afterwards (below).
+goals, faults, record and drc were therefore not judged in this run. A
+second run with only those checks but drc (``-j 2``) was started
+afterwards; after 25 minutes its process held 20.8 GB and had reported
+nothing, and it had not ended when this record was written.
 
 Sign-off's mean clock arrival (663.3 ps at SS) lies 39 ps below the mean
 that the flow's clock balance aims at (701.8 ps, the top's registers in the
