@@ -269,8 +269,11 @@ resident), and before that the drc run beside it (6.4 GB; its windows had
 run for about 40 minutes without a result). macros, routing, lvs, levels,
 goals, faults, record and drc were therefore not judged in this run. A
 second run with only those checks but drc (``-j 2``) was started
-afterwards; after 25 minutes its process held 20.8 GB and had reported
-nothing, and it had not ended when this record was written.
+afterwards. Its lvs ended OPEN after 25 minutes: 6 of 7 items pass, and
+the layout traced to the cells' pins has 80 shorts (526 in top-12b), one
+of them joining VDD and VSS to two signal nets, from the router's 727 short
+violations; the kit has no LVS deck, so no device was extracted. Its other
+checks had not ended when this record was written.
 
 Sign-off's mean clock arrival (663.3 ps at SS) lies 39 ps below the mean
 that the flow's clock balance aims at (701.8 ps, the top's registers in the

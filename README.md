@@ -35,7 +35,7 @@ round taken to GDS (top-14e-pre): equiv and rtl pass with the macros, gate-level
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings, sdc, constrained, exceptions and the function checks pass; slack, electrical and clocks (port skew 164.6 ps) open; routing, drc, lvs and record open, not all run to their end (runs/top-14-pair-join.rst) | `signoff/pending`, runs/top-14-pair-join.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings, sdc, constrained, exceptions and the function checks pass; slack, electrical, clocks (port skew 164.6 ps) and lvs (80 shorts) open; routing, drc and record open, not run to their end (runs/top-14-pair-join.rst) | `signoff/pending`, runs/top-14-pair-join.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
