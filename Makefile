@@ -109,11 +109,11 @@ route-tile: cts-tile
 	  LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TILE)/5_2_detail_route.spef,$(TILE)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TILE)/5_4_eco.spef,$(TILE)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_4_eco ECO_TO=5_6_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_6_eco)
 
 final-tile: route-tile
@@ -168,7 +168,7 @@ place-top: floorplan-top
 	  $(PICTURE) PICTURE_ODB=$(TOP)/3_2_detail_place.odb PICTURE=$(TOP)/shehnai_desc_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
 
 cts-top: place-top
-	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/clock_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
 
 route-top: cts-top
@@ -178,12 +178,12 @@ route-top: cts-top
 	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
+	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TOP)/5_4_eco.spef,$(TOP)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  ECO_FROM=5_4_eco ECO_TO=5_6_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
+	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  ECO_FROM=5_4_eco ECO_TO=5_6_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
 
 final-top: route-top
 	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_6_eco.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/final.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\

@@ -146,6 +146,14 @@ set tile_clock_rounds 8
 # within 5% of the period, 44.4 ps).
 set port_clock_tolerance 20          ;# ps
 set port_clock_rounds 8
+# The ECO stage balances the port registers again on the routed extraction: routing moved them by up to
+# 55 ps against the mean (top-14e-pre).
+set eco_port_clock_balance 1
+# A port register group more than twice the tolerance late and within this distance (um) of a tile
+# clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
+# after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at
+# their east corners), whose net runs about 200 ps ahead of the top's registers.
+set port_clock_late_reach 150
 
 # ROUTING
 # M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.
@@ -166,6 +174,11 @@ set route_overflow_allowed 1
 set route_violations_allowed 1
 set detail_route_iterations 20
 set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics
+# The ECO round strips the wires of the changed cells' nets only, not of their neighbours: on top-14e
+# the neighbours' nets took the strip to 19,139 nets for 3,700 new and resized cells, and the route of
+# them began with 67,007 violations, more than the first route's 30,009. A neighbour whose pin the
+# router cannot reach (DRT-1231) is stripped by flow/eco_route.sh, which then starts again.
+set eco_strip_neighbours 0
 
 # FINISHING
 # Every flavour's fillers, since a gap beside a cell takes a filler of the same implant.

@@ -8,9 +8,11 @@ set target $::env(ECO_TO)
 
 # ECO ON THE ROUTED DATABASE
 # Repair on the routed database's own extraction (written in a session of its own). Unchanged cells
-# are locked while the new and resized ones are legalized, and only the nets on changed cells (and on
-# their direct neighbours, whose pin access a new cell can block: DRT-1231) lose their wires. The
-# detailed route of those nets runs in a session of its own (eco_route.tcl).
+# are locked while the new and resized ones are legalized, and only the nets on changed cells (and,
+# unless the level's settings set eco_strip_neighbours to 0, on their direct neighbours, whose pin
+# access a new cell can block: DRT-1231) lose their wires. The detailed route of those nets runs in a
+# session of its own (detail_route.tcl, from flow/eco_route.sh, which strips the nets of a pin that
+# still stops the router with DRT-1231 and starts again).
 read_db $build/$source.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 source $platform/setRC.tcl
@@ -35,6 +37,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # route that still overflows they would not end (top-12b).
 set eco_route_rounds [expr {[info exists global_route_rounds] ? $global_route_rounds : 50}]
 global_route -start_incremental -congestion_iterations $eco_route_rounds
+# The port registers' clock arrivals as routed: late groups are hung on a near tile clock pin through
+# delay buffers, and early ones get delay buffers on their leaf nets
+# (flow/tcl/port_balance.tcl), where the level's settings ask for it (eco_port_clock_balance). Parasitics
+# stay those of the extraction; a net that the balance splits keeps none until it is routed again.
+if {[info exists eco_port_clock_balance] && $eco_port_clock_balance} {
+  source flow/tcl/port_balance.tcl
+  balance_port_registers eco_port_clock_delay $port_clock_tolerance $port_clock_rounds {} \
+    [expr {[info exists port_clock_late_reach] ? $port_clock_late_reach : 0}]
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
@@ -63,7 +74,9 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $changed] new or changed cells placed at [clock format [clock seconds] -format %T]"
 
-# Nets to strip: every net on a changed cell, and on cells within a row of one.
+# Nets to strip: every net on a changed cell, and on cells within a row of one unless the level's
+# settings turn that off (eco_strip_neighbours 0).
+set strip_neighbours [expr {![info exists eco_strip_neighbours] || $eco_strip_neighbours}]
 set margin [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
 set strip [dict create]
 proc strip_inst_nets {inst} {
@@ -93,6 +106,9 @@ foreach other [$block getInsts] {
 }
 foreach inst $changed {
   strip_inst_nets $inst
+  if {!$strip_neighbours} {
+    continue
+  }
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
   set y0 [expr {[$box yMin] - $margin}]
@@ -142,5 +158,6 @@ dict for {id net} $strip {
 # The few rerouted nets may meet local congestion against the routed wires, which the detailed router clears.
 global_route -end_incremental -allow_congestion -congestion_iterations $eco_route_rounds -congestion_report_file $build/reports/congestion_${target}.rpt
 global_connect
-puts "eco: [llength $changed] new or changed cells, wires of $stripped nets removed"
+set scope [expr {$strip_neighbours ? "with their neighbours" : "without their neighbours"}]
+puts "eco: [llength $changed] new or changed cells, wires of $stripped nets removed, $scope"
 write_db $build/${target}_unrouted.odb

@@ -1,0 +1,300 @@
+# PORT REGISTER BALANCE
+# Port budgets count from the mean clock arrival, and sign-off holds every register on a port path
+# within 5% of the period of that mean. The tree builder leaves a register group far from the root
+# early (the force queue's head registers above the force pins came 100 ps before the mean in
+# top-14b, and force_ready missed their load enables by that much). A delay buffer goes ahead of the
+# early port registers on each leaf net, beside them, round by round until they lie within the
+# tolerance. Registers that come late are reported, not moved: raising them a level up the tree
+# made them later still (the upper nets lie far from them; trial on top-14a's tree).
+# The clock tree stage (clock_balance.tcl) balances on placement estimates; the ECO stage (eco.tcl)
+# balances again on the routed database's extraction, since routing moved the port registers'
+# arrivals by up to 55 ps against the mean (top-14e-pre: 226 of 576 port registers outside sign-off's
+# 44.4 ps, 210 of them early).
+# Arrivals are the late ones at the slow corner. Sign-off measures midway between early and late, which
+# the SDC's derates of 0.95 and 1.05 put at the late arrival divided by 1.05, so offsets here read 5%
+# above sign-off's, and the mean here 5% above its mean.
+
+# Mean late arrival of the top's own registers on clk, in ps.
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Clock pins of the registers on a path from an input (other than scan_en and test_mode) or to an output.
+proc port_register_clock_pins {} {
+  set test_controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_controls
+  set registers [dict create]
+  foreach cell [all_registers -cells -edge_triggered -clock [get_clocks clk]] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set pins {}
+  set sources {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend sources $port
+    }
+  }
+  set ends [get_fanout -from $sources -flat -endpoints_only -trace_arcs enabled]
+  set starts [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]
+  foreach pin [concat [get_pins -quiet $ends] [get_pins -quiet $starts]] {
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![dict exists $registers $inst]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {[llength $clock_pin] == 1} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  unset_case_analysis $test_controls
+  return [dict values $pins]
+}
+
+# One delay buffer (clock_delay_buffer in the level's settings) between a leaf net and the given
+# registers' clock pins, at their centroid. Made in odb, since insert_buffer on a single load crashed
+# in this OpenROAD.
+set port_delay_count 0
+proc delay_port_registers {prefix clock_net pins} {
+  global clock_delay_buffer port_delay_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_delay_buffer]
+  set name "${prefix}_$port_delay_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    incr port_delay_count
+    set name "${prefix}_$port_delay_count"
+  }
+  incr port_delay_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+    set box [[$iterm getInst] getBBox]
+    incr sx [$box xMin]
+    incr sy [$box yMin]
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# LATE PORT REGISTERS
+# A port register group that comes late (the scan head registers at the west edge, 160 ps after the
+# mean on top-14e-pre, and the northwest stage's load registers beside the tile pins, 77 ps) is fed
+# from the nearest tile clock pin instead, whose net runs about 200 ps ahead of the top's registers
+# (the tile's own insertion delay comes after its pin), through a chain of delay buffers at the group.
+# Only groups more than twice the tolerance late are moved. The chain's stages stand evenly from the
+# pin to the group; it is sized from a first try and cut back where it overshoots, and a group left
+# early is then delayed by the early-register rounds. Groups farther than reach (um) from a tile clock
+# pin are only reported.
+proc tile_clock_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend taps [list [$iterm getNet] [get_pins [$inst getName]/clk] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $taps
+}
+
+proc chain_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc hang_late_port_registers {prefix tolerance reach estimate} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $clock_delay_buffer]
+  set mean [register_mean]
+  set late [dict create]
+  foreach pin [port_register_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival - $mean > 2 * $tolerance} {
+      dict lappend late [[sta::sta_to_db_pin $pin] getNet] $pin
+    }
+  }
+  set taps [tile_clock_taps]
+  set chains {}
+  dict for {net pins} $late {
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      incr sx [$box xMin]
+      incr sy [$box yMin]
+    }
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    set best {}
+    set best_distance 0
+    foreach tap $taps {
+      set distance [expr {abs([lindex $tap 2] - $cx) + abs([lindex $tap 3] - $cy)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    set group_arrival [chain_arrival $pins]
+    if {$best eq {} || $best_distance > $reach * $units} {
+      puts [format "clock balance: %d late port registers on %s (%+.1f ps) lie %.0f um from the nearest tile clock pin, left" \
+        [llength $pins] [$net getName] [expr {$group_arrival - $mean}] [expr {double($best_distance) / $units}]]
+      continue
+    }
+    lassign $best tap_net tap_pin tx ty
+    set need [expr {$mean - [get_property $tap_pin arrival_max_rise]}]
+    # First try at 25 ps a stage; the chain is measured and cut back below.
+    set stages [expr {max(1, int(round($need / 25.0)))}]
+    set driver_net $tap_net
+    set chain {}
+    for {set i 0} {$i < $stages} {incr i} {
+      set name "${prefix}_late_[$net getId]_$i"
+      set buffer [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $out
+      # Spread from the tile pin to the group, so that no stage drives a long wire.
+      set fraction [expr {($i + 0.5) / $stages}]
+      $buffer setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      set driver_net $out
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    lappend chains [list $chain $pins [$net getName] $group_arrival [get_full_name $tap_pin]]
+    # A leaf buffer left without loads goes, and so on up the branch.
+    set empty $net
+    while {[llength [$empty getITerms]] == 1 && [llength [$empty getBTerms]] == 0} {
+      set driver [[lindex [$empty getITerms] 0] getInst]
+      if {![[$driver getMaster] isCore] || [[$driver getMaster] getType] ne "CORE" || [llength [$driver getITerms]] > 4} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      puts "clock balance: [$driver getName] drives no register any more, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $empty
+      if {$input eq "NULL"} {
+        break
+      }
+      set empty $input
+    }
+  }
+  if {$estimate ne "" && [llength $chains]} {
+    estimate_parasitics $estimate
+  }
+  # Cut each chain back by the stages that it overshoots the mean by.
+  foreach entry $chains {
+    lassign $entry chain pins old_net old_arrival tap_name
+    set arrival [chain_arrival $pins]
+    set first [get_property [get_pins [[lindex $chain 0] getName]/Y] arrival_max_rise]
+    set last [get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise]
+    set stage_delay [expr {[llength $chain] > 1 ? ($last - $first) / ([llength $chain] - 1) : 25.0}]
+    set cut [expr {$arrival - $mean > $tolerance / 2.0 ? int(ceil(($arrival - $mean) / $stage_delay)) : 0}]
+    set cut [expr {min($cut, [llength $chain] - 1)}]
+    if {$cut > 0} {
+      set keep [lrange $chain 0 end-$cut]
+      set new_driver [[[lindex $keep end] findITerm Y] getNet]
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $new_driver
+      }
+      foreach buffer [lrange $chain end-[expr {$cut - 1}] end] {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+      }
+      set chain $keep
+    }
+    puts [format "clock balance: %d late port registers on %s (%+.1f ps) hung on %s through %d delay buffers" \
+      [llength $pins] $old_net [expr {$old_arrival - $mean}] $tap_name [llength $chain]]
+  }
+  if {$estimate ne "" && [llength $chains]} {
+    estimate_parasitics $estimate
+  }
+}
+
+# Rounds of delay buffers on the leaf nets of port registers that come more than tolerance (ps)
+# before the mean, after the late groups are hung on tile clock pins where reach (um) is above 0. estimate is the estimate_parasitics option after each round ("-placement"), or
+# empty where the parasitics come from an extraction and new nets go unestimated.
+proc balance_port_registers {prefix tolerance rounds estimate {reach 0}} {
+  if {$reach > 0} {
+    hang_late_port_registers $prefix $tolerance $reach $estimate
+  }
+  set port_pins [port_register_clock_pins]
+  if {[llength $port_pins] == 0} {
+    error "clock balance: no register on a port path found"
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set mean [register_mean]
+    set early [dict create]
+    foreach pin $port_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $mean - $arrival > $tolerance} {
+        dict lappend early [[sta::sta_to_db_pin $pin] getNet] $pin
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    set moved 0
+    dict for {net pins} $early {
+      delay_port_registers $prefix $net $pins
+      incr moved [llength $pins]
+    }
+    puts "clock balance: round $round, $moved early port registers on [dict size $early] leaf nets delayed"
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+  }
+  set mean [register_mean]
+  set low 0.0
+  set high 0.0
+  set offsets {}
+  set outside 0
+  foreach pin $port_pins {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+    lappend offsets [list $offset [get_full_name $pin]]
+    if {abs($offset) > $tolerance} {
+      incr outside
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $offsets] 0 9] {
+    puts [format "clock balance: latest port register %s %+.1f ps" [lindex $entry 1] [lindex $entry 0]]
+  }
+  puts [format "clock balance: %d port registers from %+.1f to %+.1f ps of the mean %.1f ps at SS, %d outside %.1f ps" \
+    [llength $port_pins] $low $high $mean $outside $tolerance]
+}
