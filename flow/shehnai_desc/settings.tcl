@@ -149,6 +149,13 @@ set port_clock_rounds 8
 # The ECO stage balances the port registers again on the routed extraction: routing moved them by up to
 # 55 ps against the mean (top-14e-pre).
 set eco_port_clock_balance 1
+# Early cell derate on the tiles in the ECO's repair, in place of the SDC's 0.95. Flat timing read hold
+# 43 ps worse than the top did at SS (top-14e-pre: -91.5 ps against -48.3 ps, tile 3's scan_out[3] into
+# the south stage's scan input): the tile's view holds one clock-to-output table, from its late path
+# (425 ps nominal at 10 fF against 404.6 ps from the early one), and its clock pin as a lumped 11.3 fF,
+# which makes the delay buffer ahead of the pin 44 ps slow in the top's view against 20 ps in flat
+# timing. 0.80 puts that path's arrival at flat timing's (634 ps at SS).
+set macro_hold_derate 0.80
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at
