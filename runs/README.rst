@@ -442,3 +442,25 @@ stage that the run did not reach.
      - 46,184
      - 
      - `top-14-pair-join.rst`
+   * - top-14f
+     - shehnai_desc
+     - ECO round on top-14e's route, GDS
+     - -169.2 (final, extracted)
+     - -5,899
+     - -25.3 (FF)
+     - 785
+     - 3,825 router violations
+     - 53,255
+     - 
+     - `top-14f-eco.rst`
+   * - top-15
+     - shehnai_desc
+     - global route, 10 rounds
+     - -88.4 (global route)
+     - -10,790
+     - -71.7 (FF)
+     - 782
+     - 
+     - 46,167
+     - 
+     - `top-14f-eco.rst`

@@ -12,12 +12,13 @@ neighbor entries and gradients, and merges the results.
 
 **Status: the tile is signed off (SIGNOFF PASS on tile-10c); the top is not.** Both levels are placed at full size and have clock trees. The tile is
 routed with GDS and views and meets its extracted timing after two ECO rounds on the routed database (tile-10c). The top
-with the present RTL and settings (top-14e, commits 38e4dc4 and 910be56) meets setup after its tree (SS -6.4 ps), leaves
-785 of global-route overflow after 10 rounds (12,086 in top-12b, 30,230 in top-12a) and 1,389 router violations after
-four rounds of detailed routing (13,586 in top-13c). Its ECO round repaired setup to -3.4 ps and hold to -26.5 ps on the
-routed extraction, but its route was killed (out of memory) before it ended, so sign-off ran on the route before the ECO
-round taken to GDS (top-14e-pre): equiv and rtl pass with the macros, gate-level simulation passes, and slack (SS setup
--177.5 ps, hold -53.0 ps at FF) and slew (2,370 pins at SS) are open. **RTL freeze is declared at commit c141046.**
+with the present RTL (top-14e, commits 38e4dc4 and 910be56) leaves 785 of global-route overflow after 10 rounds and 1,389
+router violations after four rounds of detailed routing. Its ECO round (top-14f, commits 9ead7f3 to c643893) balanced the
+port registers' clocks on the routed extraction and repaired setup and hold in its own view, and its detailed route ended
+after seven rounds with 3,825 violations (2,674 shorts); the flow's final report reads SS setup -169.2 ps (TNS -5,899 ps,
+weight store write enables), hold -20.1 ps SS and -25.3 ps FF (runs/top-14f-eco.rst). Flat timing of the route before
+that round (top-14e-pre) reads hold 43 ps worse at SS than the top's own view of the tiles does, which the ECO repair now
+allows for. **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
@@ -67,7 +68,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit 910be56 passed 10 of 10 steps in 38 minutes on this machine (4 flow threads, empty HOME); later commits change records, the README, the pending list and one RTL comment (c141046), after which the top's bench, coverage and mutants were run again and pass. The time goes mostly to the two
+A clean clone of commit c643893 passed 10 of 10 steps in 39 minutes on this machine (4 flow threads, empty HOME); later commits change records, the README and the pending list. The time goes mostly to the two
 placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
@@ -84,22 +85,32 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - The top's route keeps violations: top-14e's global route leaves 785 overflow after 10 rounds and its
   detailed route 1,389 violations after four rounds (727 shorts), most at the hub's upper left corner
   around the northwest stage's feed buffers, the east and southwest crossings and the weight store
-  (runs/top-14-pair-join.rst). The flow takes a route with violations on through one ECO round to GDS
-  (`route_violations_allowed`, `flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_rounds`).
-  The feeds cross columns 1 and 4 in the horizontal channels with 340 to 453 nets, over the plan of
-  about 200 (DR11). A trial with the northwest stage in the channel below row 2 overflowed by 12,646
-  (top-14c).
-- Port clock skew: sign-off reads 164.6 ps at SS against 44.4 ps on top-14e-pre (226 of 576 port
-  registers over). The tree clocks the eight scan head registers beside the scan pins about 160 ps
-  late, and the flow's clock balance (`flow/tcl/clock_balance.tcl`), which delays early port registers
-  and leaves late ones, aims at its own mean of the top's registers, 39 ps above sign-off's mean.
+  (runs/top-14-pair-join.rst). The ECO round of top-14f added 7,529 new or changed cells (5,950 hold
+  buffers) and its route ended with 3,825 violations (2,674 shorts), most at the south crossing (x = 356
+  to 421 um, y = 65 to 130 um) and the northwest crossing (runs/top-14f-eco.rst). The flow takes a route
+  with violations on through one ECO round to GDS (`route_violations_allowed`,
+  `flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_route_iterations`,
+  `flow/shehnai_desc/eco_rounds`). The feeds cross columns 1 and 4 in the horizontal channels with 340 to
+  453 nets, over the plan of about 200 (DR11). A trial with the northwest stage in the channel below row 2
+  overflowed by 12,646 (top-14c).
+- The ECO round strips only the changed cells' nets (3,669 to 4,571 on top-14e, 19,139 with their
+  neighbours); its first attempt stopped after 1 h 25 min of routing on two pins without an access point
+  (DRT-1231) and started again. A check of the pins' access points before the route was tried and did not
+  end in 15 minutes on the tile at 2 threads; not adopted.
+- Port clock skew: on top-14e-pre sign-off read 164.6 ps at SS against 44.4 ps (226 of 576 port registers
+  over, 210 of them early). Routing moved the registers' arrivals by up to 70 ps against the tree
+  stage's estimate. The flow now balances the port registers again in the ECO round on the routed
+  extraction, and feeds a group that is far late from the nearest tile clock pin through delay buffers
+  (`flow/tcl/port_balance.tcl`); on top-14f the repair's view had all 578 within -19.6 to +24.4 ps of the
+  mean (late arrivals). The earlier reading that the flow's balance aims 39 ps above sign-off's mean was
+  wrong: the flow measures late arrivals, sign-off the midpoint of early and late.
+- The tile's timing view has one clock-to-output table, from its late path, and a lumped 11.3 fF clock pin,
+  so the top reads hold on the tiles' outputs better than flat timing (top-14e-pre at SS: -48.3 ps against
+  -91.5 ps). The ECO repair takes an early derate of 0.80 on the tiles (`macro_hold_derate`); sign-off's
+  slack check reads the top with the view and the SDC's 0.95, so flat timing stays the check of those paths.
 - The scan links through the tiles stand in the top's RTL; on the routed top-14e-pre sign-off's equiv and
   rtl pass 6 of 6 with the macros, and the scan shift passes through all 9 chains of top-14e's tree
   database (523 s) and of top-14e-pre's routed netlist (874 s).
-- top-14e's ECO round (repair on the routed extraction, then the route of 19,139 stripped nets) was
-  killed by the out-of-memory handler in its route's round 1, when a sign-off run started beside it;
-  its round 0 had ended with 60,253 violations, so an ECO round that strips that many nets costs as
-  much as the first route. No routed top carries an ECO repair yet.
 - Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
   bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
@@ -110,8 +121,9 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   only a comment). The misses left in top-14e-pre's sign-off run are in placement, routing and
   repair, not in the RTL. A later RTL change needs a reason from a report, a review or a failing test.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
-  flat timing of the routed hierarchy (top-12b) fails at SS (setup -87.5 ps, hold -91.8 ps) and FF
-  (hold -65.6 ps), shift fails on the same hold paths; the routed top's Vt
+  flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
+  hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
+  flat timing of top-14f has not been run; the routed top's Vt
   baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and the scan shift passes
   through all 9 chains of its routed netlist (runs/top-12-stage-feeds.rst). The reset-state check runs
   on the top's RTL and the tile's netlist; the top's gate netlist has no four-state run. `make signoff` has not been run whole.
