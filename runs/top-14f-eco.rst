@@ -147,3 +147,34 @@ global route 782 overflow, SS setup -88.4 ps (top-14e: -140.8 ps), hold
 -51.0 ps SS, -71.7 ps FF. The tree stage's hold repair still stops on the
 scan link registers' scan enables (-153.4 ps; the links sit halfway to
 their tiles on a late branch) and inserts only 58 buffers. Not routed.
+
+Own checks on top-14f: the scan shift passes on all 9 chains of its routed
+netlist (``tools/check_scan.py``, 951 s). Flat timing (func, SS and FF)
+stops at its parasitics check: the ``clk`` net is only partly annotated,
+since the ECO round's route left the ``clk`` port's M3 pin unconnected (the
+extraction of ``clk`` has the two root buffers' inputs and no port node;
+top-14e-pre's has the port). So flat timing of top-14f gives no slack.
+
+Sign-off run on top-14f
+-----------------------
+
+``signoff run signoff/shehnai_desc.toml -j 4`` with every check but drc and
+mutants (mutants pass on this commit's RTL in its CI dry run), and drc in a
+run of its own beside it (``-j 1``). Results as far as the run had come when
+this section was written (75 minutes in)::
+
+    PASS  lock, size, design, structure, equiv (6 of 6), bench, coverage,
+          gatesim, rtl, grid, crossings, macros, placement, power, corners
+    N/A   frozen, rebuilt, antenna
+    OPEN  lvs          113 shorts (one joins VDD and VSS to two signal
+                       nets), and one open: the clk port's pin does not
+                       reach clkbuf_0_clk/A
+    FAIL  parasitics   clk partly annotated at SS, TT and FF (the same open)
+    OPEN  electrical   433 pins over the 320 ps slew limit at SS (2,370 in
+                       top-14e-pre; worst 868 ps), 92 at TT, 56 at FF; two
+                       weight store outputs over 46.1 fF (49.4 fF)
+    OPEN  slack        func SS setup -169.2 ps (the weight store's write
+                       enables; 171 of 21,210 endpoints, -5.98 ns in all);
+                       hold -20.1 ps SS, -18.3 ps TT, -25.3 ps FF (39
+                       endpoints at FF, -0.39 ns in all; top-14e-pre: -53.0
+                       ps, 719 endpoints); shift the same holds
