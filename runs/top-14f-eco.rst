@@ -178,3 +178,16 @@ this section was written (75 minutes in)::
                        hold -20.1 ps SS, -18.3 ps TT, -25.3 ps FF (39
                        endpoints at FF, -0.39 ns in all; top-14e-pre: -53.0
                        ps, 719 endpoints); shift the same holds
+
+Later in the same run::
+
+    PASS  ir, exceptions, constrained, sdc
+    OPEN  clocks       port skew 45.5 ps at SS against 44.4 ps:
+                       scan_head[7] at 689.7 ps, mean 644.2 ps; 11 of 576
+                       port registers over at SS (226 in top-14e-pre), the
+                       other 15 items pass
+
+So the ECO round's port balance took the port skew from 164.6 ps to
+45.5 ps; the scan head registers, fed from tile 10's clock pin through 14
+delay buffers, land 1.1 ps outside the window at SS. Their chain was sized
+in the repair's view, where its new nets had no parasitics.

@@ -26,7 +26,7 @@ allows for. **RTL freeze is declared at commit c141046.**
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top, no repair after routing: setup -87.5 ps, hold -57.9 ps (SS), flat hold -91.8 ps (top-12b); setup -359.8 ps, hold -63.4 ps at FF (top-13c, the flow's final report); top-14e's ECO repair on its routed extraction ended at setup -3.4 ps, hold -26.5 ps (the repair's own figures) | tile-10c, top-12b, top-13c, top-14e |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS | tile-10c, top-14e-pre, top-14f |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -34,9 +34,9 @@ allows for. **RTL freeze is declared at commit c141046.**
 | throughput schedule | c1 + c2 per slot | 25 + 53 | `tools/gen_schedule.py` |
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
-| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.7% SLVT, 55.8% RVT, 3,089 uW with its tiles | tile-10c, top-12b |
+| Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14e-pre: equiv, rtl, gatesim, grid, placement, power, ir, corners, parasitics, crossings, sdc, constrained, exceptions and the function checks pass; slack, electrical, clocks (port skew 164.6 ps) and lvs (80 shorts) open; routing, drc and record open, not run to their end (runs/top-14-pair-join.rst) | `signoff/pending`, runs/top-14-pair-join.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (second whole run, 26 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained and sdc pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; parasitics fails on the clk port open; routing, levels, goals, faults, record and drc had not ended at the time of writing (runs/top-14f-eco.rst) | `signoff/pending`, runs/top-14f-eco.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
