@@ -191,3 +191,25 @@ So the ECO round's port balance took the port skew from 164.6 ps to
 45.5 ps; the scan head registers, fed from tile 10's clock pin through 14
 delay buffers, land 1.1 ps outside the window at SS. Their chain was sized
 in the repair's view, where its new nets had no parasitics.
+
+The run's end::
+
+    PASS  goals
+    N/A   faults (no [[fault]] listed)
+    OPEN  routing      3 of 38 items pass: 4,146 markers over 33 rules
+                       (2,941 shorts, 547 end-of-line keep-outs, 328 metal
+                       spacing, 246 cut spacing, 58 end-of-line spacing, 26
+                       cut shorts), and the clk port open
+    FAIL  levels       the tile's sign-off run (tile-10c, second whole run)
+                       says PASS, but rtl/channel_stage.v and
+                       rtl/shehnai_desc.v changed since (the east stage's
+                       pair join, commit 38e4dc4)
+    OPEN  record       no row of the top in runs/signoff.csv
+    SIGNOFF FAIL  20 passed; failed: parasitics, levels; open: routing,
+                  lvs, slack, clocks, electrical, record; not run here:
+                  mutants (passes in the CI dry run of c643893), drc (its
+                  own run)
+
+The tile's sign-off was started again on tile-10c's database with the
+present RTL (``-j 8``), so that levels can read a run on the same files; it
+had not ended at the time of writing.
