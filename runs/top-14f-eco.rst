@@ -213,3 +213,8 @@ The run's end::
 The tile's sign-off was started again on tile-10c's database with the
 present RTL (``-j 8``), so that levels can read a run on the same files; it
 had not ended at the time of writing.
+
+The drc run beside it (``--only drc -j 1``) cut the GDS into 812 windows
+and had finished 57 of them after 80 minutes, one at a time; at that rate
+the deck needs about 20 hours at one job, or about 2.5 hours at eight. It
+was stopped, so drc is not judged on top-14f.
