@@ -108,9 +108,13 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   so the top reads hold on the tiles' outputs better than flat timing (top-14e-pre at SS: -48.3 ps against
   -91.5 ps). The ECO repair takes an early derate of 0.80 on the tiles (`macro_hold_derate`); sign-off's
   slack check reads the top with the view and the SDC's 0.95, so flat timing stays the check of those paths.
-- The scan links through the tiles stand in the top's RTL; on the routed top-14e-pre sign-off's equiv and
-  rtl pass 6 of 6 with the macros, and the scan shift passes through all 9 chains of top-14e's tree
-  database (523 s) and of top-14e-pre's routed netlist (874 s).
+- The scan links through the tiles stand in the top's RTL; on the routed top-14f sign-off's equiv (6 of 6)
+  and rtl pass with the macros, and the scan shift passes through all 9 chains of its routed netlist
+  (951 s; top-14e-pre's 874 s).
+- The ECO round's route of top-14f left the `clk` port's pin unconnected to the clock root's buffers:
+  sign-off's lvs and routing report the open and parasitics fails on it, and flat timing stops at its
+  annotation check, so it gives no slack for top-14f. The flow has no check of its own that every port
+  net reaches its pin after a route.
 - Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
   bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
@@ -118,8 +122,8 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   exactly.
 - RTL freeze is declared at commit c141046: its RTL is that of the routed top-14e (the last logic change,
   the east stage's pair join in commit 38e4dc4, was called for by top-14a's global route; c141046 changes
-  only a comment). The misses left in top-14e-pre's sign-off run are in placement, routing and
-  repair, not in the RTL. A later RTL change needs a reason from a report, a review or a failing test.
+  only a comment). The misses left in top-14f's sign-off run are in placement, routing, repair and the
+  clock balance, not in the RTL. A later RTL change needs a reason from a report, a review or a failing test.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
