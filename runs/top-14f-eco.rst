@@ -218,3 +218,9 @@ The drc run beside it (``--only drc -j 1``) cut the GDS into 812 windows
 and had finished 57 of them after 80 minutes, one at a time; at that rate
 the deck needs about 20 hours at one job, or about 2.5 hours at eight. It
 was stopped, so drc is not judged on top-14f.
+
+The tile's sign-off on tile-10c's database with the present RTL
+(``signoff run signoff/desc_tile.toml -j 8``, 47 minutes) ended SIGNOFF
+PASS: 27 checks pass, and record finds its figures equal to
+runs/signoff.csv. The top's levels check, run again alone on top-14f
+(``--only levels``), then passes.
