@@ -96,24 +96,24 @@ place-tile: floorplan-tile
 
 # Setup is repaired with the test controls held at 0, hold with scan_en free, at the slow and fast corners.
 cts-tile: place-tile
-	$(call stage,$(TILE)/4_cts.odb,$(TILE)/3_2_detail_place.odb $(TILE_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/4_cts.odb,$(TILE)/3_2_detail_place.odb $(TILE_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
 	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
 
 # The router fails the stage on any overflow, and detailed routing on any violation left.
 # The last repairs on the routed database's extraction are ECOs: only the nets on changed cells are routed again.
 # A second round repairs what the first one's new cells, estimated before routing, left.
 route-tile: cts-tile
-	$(call stage,$(TILE)/5_1_global_route.odb,$(TILE)/4_cts.odb $(TILE_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_1_global_route.odb,$(TILE)/4_cts.odb $(TILE_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/hold_repair.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
 	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
-	$(call stage,$(TILE)/5_2_detail_route.odb,$(TILE)/5_1_global_route.odb $(TILE_SCRIPTS) flow/tcl/detail_route.tcl,\
+	$(call stage,$(TILE)/5_2_detail_route.odb,$(TILE)/5_1_global_route.odb $(TILE_SCRIPTS) flow/tcl/detail_route.tcl flow/tcl/port_check.tcl,\
 	  LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TILE)/5_2_detail_route.spef,$(TILE)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TILE)/5_4_eco.spef,$(TILE)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_4_eco ECO_TO=5_6_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_6_eco)
 
 final-tile: route-tile
@@ -168,21 +168,21 @@ place-top: floorplan-top
 	  $(PICTURE) PICTURE_ODB=$(TOP)/3_2_detail_place.odb PICTURE=$(TOP)/shehnai_desc_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
 
 cts-top: place-top
-	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
 
 route-top: cts-top
-	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/hold_repair.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
-	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/shehnai_desc/route_iterations flow/accept_violations.sh,\
+	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/shehnai_desc/route_iterations flow/accept_violations.sh,\
 	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TOP)/5_4_eco.spef,$(TOP)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  ECO_FROM=5_4_eco ECO_TO=5_6_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
 
 final-top: route-top

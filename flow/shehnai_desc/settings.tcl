@@ -149,13 +149,18 @@ set port_clock_rounds 8
 # The ECO stage balances the port registers again on the routed extraction: routing moved them by up to
 # 55 ps against the mean (top-14e-pre).
 set eco_port_clock_balance 1
-# Early cell derate on the tiles in the ECO's repair, in place of the SDC's 0.95. Flat timing read hold
-# 43 ps worse than the top did at SS (top-14e-pre: -91.5 ps against -48.3 ps, tile 3's scan_out[3] into
+# Early cell derate on the tiles in every hold repair (after the tree, at global route and in the ECO;
+# flow/tcl/hold_repair.tcl), in place of the SDC's 0.95 (sdc_early_derate), which is put back after
+# it. Flat timing read hold 43 ps worse than the top did at SS (top-14e-pre: -91.5 ps against -48.3 ps, tile 3's scan_out[3] into
 # the south stage's scan input): the tile's view holds one clock-to-output table, from its late path
 # (425 ps nominal at 10 fF against 404.6 ps from the early one), and its clock pin as a lumped 11.3 fF,
 # which makes the delay buffer ahead of the pin 44 ps slow in the top's view against 20 ps in flat
 # timing. 0.80 puts that path's arrival at flat timing's (634 ps at SS).
 set macro_hold_derate 0.80
+set sdc_early_derate 0.95
+# Hold is repaired with the test controls held at 0 and then at 1, as sign-off's func and shift modes
+# hold them, not with them free (flow/tcl/hold_repair.tcl).
+set hold_repair_by_mode 1
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at
@@ -178,6 +183,10 @@ set routing_adjustment 0.15
 # reports, so that sign-off runs on the whole layout however dirty it is.
 set global_route_rounds 10
 set route_overflow_allowed 1
+# The global route stage repairs setup and hold on its parasitics although the route still overflows
+# (flow/tcl/global_route.tcl): the clock arrivals there are near the routed ones, and the tree stage's
+# estimate put the weight store's registers 110 ps early at FF (top-15).
+set route_repair_on_overflow 1
 set route_violations_allowed 1
 set detail_route_iterations 20
 set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics

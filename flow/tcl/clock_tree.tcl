@@ -37,8 +37,9 @@ repair_timing -setup -verbose
 unset_case_analysis $test_controls
 
 # HOLD REPAIR
-# scan_en stays free here, so the shift paths into the scan inputs get hold repair too.
-repair_timing -hold -hold_margin $hold_margin -verbose
+# In both test control states, or with them free, as the level's settings ask (flow/tcl/hold_repair.tcl).
+source flow/tcl/hold_repair.tcl
+repair_hold_modes $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,24 @@ if {[info exists ::env(ROUTE_ITERATIONS_FILE)]} {
 }
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 
+# PORT CONNECTIONS
+# A port whose pin the route does not reach has its net's wire removed and routed once more; one still
+# open fails the stage, with no database kept (flow/tcl/port_check.tcl).
+source flow/tcl/port_check.tcl
+set open [open_ports]
+if {[llength $open]} {
+  puts "detailed route: [llength $open] ports not reached by their wires ([join $open {, }]); routing them again"
+  foreach name $open {
+    odb::dbWire_destroy [[[[ord::get_db_block] findBTerm $name] getNet] getWire]
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  set open [open_ports]
+  if {[llength $open]} {
+    error "detailed route: [llength $open] ports not reached by their wires: [join $open {, }]"
+  }
+}
+puts "detailed route: every port's pin reached by its wire"
+
 write_db $build/$target.odb
 
 # A database with router violations is kept for inspection but fails the stage.

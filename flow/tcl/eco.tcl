@@ -19,22 +19,6 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
-# A hardened block's timing view has one clock-to-output table, from its late path, and its clock pin
-# as a lumped load, so its early outputs come too late in this view and hold on the nets they drive
-# reads too easy against flat timing. Where the level's settings give macro_hold_derate, the ECO's
-# repair takes that early cell derate on the blocks instead of the SDC's (their delay arcs on early
-# paths only; setup and the blocks' own checks are not affected).
-if {[info exists macro_hold_derate]} {
-  set macros {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [get_cells [$inst getName]]
-    }
-  }
-  set_timing_derate -early -cell_delay $macro_hold_derate $macros
-  puts "eco: early cell derate $macro_hold_derate on [llength $macros] blocks"
-}
-
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -66,7 +50,9 @@ set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The hold repair takes the settings' early derate on the hardened blocks (flow/tcl/hold_repair.tcl).
+source flow/tcl/hold_repair.tcl
+repair_hold_modes $hold_margin
 
 # Unchanged cells stay where they are.
 set changed {}

@@ -87,9 +87,32 @@ proc port_names {groups} {
   return $names
 }
 
-# Spread pins evenly along one straight piece of the die edge, alternating two layers.
-# inward is the unit step {dx dy} from the edge into the die.
+# The track of a layer nearest to a coordinate (um) across the layer's direction: y for a horizontal
+# layer, x for a vertical one. A pin off its layer's tracks has no on-grid access point (DRT-0421 for the
+# clk port and 270 others on top-14f), and the ECO's route left the clk port's pin unconnected there.
+proc nearest_track {layer coordinate} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set track [expr {$origin + round(($coordinate * $dbu - $origin) / double($step)) * $step}]
+  if {[lsearch -exact -integer -sorted $tracks $track] < 0} {
+    error "pins: $track is not a $layer track"
+  }
+  return [expr {$track / double($dbu)}]
+}
+
+# Spread pins evenly along one straight piece of the die edge, alternating two layers, each pin centred
+# on a track of its layer. inward is the unit step {dx dy} from the edge into the die.
+set pin_tracks [dict create]
 proc place_edge_pins {names layers x0 y0 x1 y1 inward length} {
+  global pin_tracks
   set count [llength $names]
   set index 0
   foreach name $names {
@@ -101,9 +124,17 @@ proc place_edge_pins {names layers x0 y0 x1 y1 inward length} {
     set y [expr {$y0 + ($y1 - $y0) * $fraction + $dy * $length / 2}]
     if {$dx != 0} {
       set size [list $length $width]
+      set y [nearest_track $layer $y]
+      set key [list $layer $x0 $y]
     } else {
       set size [list $width $length]
+      set x [nearest_track $layer $x]
+      set key [list $layer $x $y0]
     }
+    if {[dict exists $pin_tracks $key]} {
+      error "pins: $name and [dict get $pin_tracks $key] fall on one $layer track"
+    }
+    dict set pin_tracks $key $name
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
     incr index
   }
@@ -140,6 +171,30 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins: [llength $unplaced] ports have no edge, first [lindex $unplaced 0]"
 }
+# Every pin's centre on a track of its layer, as placed.
+set off_track {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set tech_layer [$box getTechLayer]
+      set grid [$block findTrackGrid $tech_layer]
+      if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+      } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+      }
+      if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+        lappend off_track [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $off_track]} {
+  error "pins: [llength $off_track] pins lie off their layer's tracks, first [lindex $off_track 0]"
+}
+puts "pins: [llength [$block getBTerms]] ports, every pin on a track of its layer"
 
 # SCAN FLOPS
 source flow/tcl/scan_swap.tcl
