@@ -183,10 +183,6 @@ set routing_adjustment 0.15
 # reports, so that sign-off runs on the whole layout however dirty it is.
 set global_route_rounds 10
 set route_overflow_allowed 1
-# The global route stage repairs setup and hold on its parasitics although the route still overflows
-# (flow/tcl/global_route.tcl): the clock arrivals there are near the routed ones, and the tree stage's
-# estimate put the weight store's registers 110 ps early at FF (top-15).
-set route_repair_on_overflow 1
 set route_violations_allowed 1
 set detail_route_iterations 20
 set route_setup_margin 5             ;# ps, for the last repair on extracted parasitics

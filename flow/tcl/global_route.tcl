@@ -43,36 +43,28 @@ if {$overflow} {
 }
 
 # REPAIR ON ROUTED PARASITICS
-# On a route that still overflows only where the level's settings ask for it (route_repair_on_overflow),
-# with the incremental route's rip-up rounds bounded as this stage's own are: unbounded, it had not
-# ended after 30 minutes on the top. The top's clock arrivals move most between the tree and this
-# stage (top-15: weight store registers 110 ps later at FF, its clock nets detoured), so hold repaired
-# only after the tree, and then in the routed database's ECO, crowded 5,950 buffers into the routed
-# crossings (top-14f).
-set repair [expr {!$overflow || ([info exists route_repair_on_overflow] && $route_repair_on_overflow)}]
-if {!$repair} {
+# Not on a route that still overflows: the incremental route after the repair then rips up the
+# overflow again with no bound on its rounds (it had not ended after 30 minutes on the top), and the
+# parasitics of detours that detailed routing will change are no guide for repair. A trial on top-16
+# that repaired here anyway, with the incremental route bounded to this stage's 10 rounds and started
+# ahead of the repair, had not finished ten setup repair moves after 28 minutes (657 congested places),
+# and was stopped.
+if {$overflow} {
   puts "global route: no repair on global-route parasitics, since the route overflows"
 } else {
-  set repair_rounds [expr {[info exists global_route_rounds] ? $global_route_rounds : 50}]
   estimate_parasitics -global_routing
-  global_route -start_incremental -congestion_iterations $repair_rounds
   set test_controls [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_controls
   repair_timing -setup -verbose
   unset_case_analysis $test_controls
   source flow/tcl/hold_repair.tcl
   repair_hold_modes $hold_margin
+
+  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations $repair_rounds \
-    -congestion_report_file $build/reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   check_placement -verbose
   global_connect
-  if {[file exists $build/reports/congestion_repair.rpt]} {
-    set report [open $build/reports/congestion_repair.rpt]
-    set left [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-    puts "global route: $left congested places after the repair"
-  }
 }
 
 write_db $build/5_1_global_route.odb
