@@ -382,7 +382,7 @@ signoff:
 	step "scan shift on a broken chain" $(MAKE) --no-print-directory check-scan-bad; \
 	step "reset state" $(MAKE) --no-print-directory check-xprop; \
 	step "reset state on a broken reset" $(MAKE) --no-print-directory check-xprop-bad; \
-	step "flat timing" $(MAKE) --no-print-directory flat-timing; \
+	step "flat timing" $(MAKE) -k --no-print-directory flat-timing; \
 	step "utilization and Vt" $(MAKE) --no-print-directory vt-report; \
 	step "utilization and Vt on bad inputs" $(MAKE) --no-print-directory vt-report-bad; \
 	echo "$$passed passed, $$failed failed"; \

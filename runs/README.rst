@@ -464,3 +464,25 @@ stage that the run did not reach.
      - 46,167
      - 
      - `top-14f-eco.rst`
+   * - top-14g
+     - shehnai_desc
+     - top-14f with the clk port's net routed again, GDS
+     - -169.2 (final, extracted; flat timing the same)
+     - -5,921
+     - -26.0 (SS); flat timing -37.6 (FF)
+     - 785
+     - 3,835 router violations
+     - 53,255
+     - 
+     - `top-16-hold-by-mode.rst`
+   * - top-16
+     - shehnai_desc
+     - detailed route, four rounds (ECO round not finished)
+     - -91.0 (global route)
+     - -10,634
+     - -75.1 (FF)
+     - 657
+     - 1,602 router violations
+     - 47,327
+     - 7,497.2 (cells)
+     - `top-16-hold-by-mode.rst`

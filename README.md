@@ -15,10 +15,12 @@ routed with GDS and views and meets its extracted timing after two ECO rounds on
 with the present RTL (top-14e, commits 38e4dc4 and 910be56) leaves 785 of global-route overflow after 10 rounds and 1,389
 router violations after four rounds of detailed routing. Its ECO round (top-14f, commits 9ead7f3 to c643893) balanced the
 port registers' clocks on the routed extraction and repaired setup and hold in its own view, and its detailed route ended
-after seven rounds with 3,825 violations (2,674 shorts); the flow's final report reads SS setup -169.2 ps (TNS -5,899 ps,
-weight store write enables), hold -20.1 ps SS and -25.3 ps FF (runs/top-14f-eco.rst). Flat timing of the route before
-that round (top-14e-pre) reads hold 43 ps worse at SS than the top's own view of the tiles does, which the ECO repair now
-allows for. **RTL freeze is declared at commit c141046.**
+after seven rounds with 3,825 violations (2,674 shorts) and the clk port's pin unreached. top-14g is top-14f with the clk
+port's net routed again (3,835 violations): the flow's final report reads SS setup -169.2 ps (weight store write enables),
+hold -26.0 ps SS and -25.3 ps FF; flat timing of the hierarchy reads SS setup -169.2 ps, hold -26.5 ps SS and -37.6 ps FF,
+with hold on the tiles' outputs met (runs/top-16-hold-by-mode.rst). The flow now puts the top's pins on their tracks,
+checks every port's connection after each route, and repairs hold in both test-control states with the tiles' derate from
+the tree on (top-16, in progress). **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ allows for. **RTL freeze is declared at commit c141046.**
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS | tile-10c, top-14e-pre, top-14f |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS; flat timing of top-14g (top-14f with its clk port routed): setup -169.2 ps SS, hold -26.5 ps SS, -37.6 ps FF | tile-10c, top-14e-pre, top-14f, top-14g |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -36,7 +38,7 @@ allows for. **RTL freeze is declared at commit c141046.**
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open; levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc not judged: its run was stopped after 57 of 812 windows at one job (runs/top-14f-eco.rst) | `signoff/pending`, runs/top-14f-eco.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open, and passes on top-14g (`--only parasitics`); levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc not judged: its run was stopped after 57 of 812 windows at one job (runs/top-14f-eco.rst) | `signoff/pending`, runs/top-14f-eco.rst, runs/top-16-hold-by-mode.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -87,7 +89,12 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   around the northwest stage's feed buffers, the east and southwest crossings and the weight store
   (runs/top-14-pair-join.rst). The ECO round of top-14f added 7,529 new or changed cells (5,950 hold
   buffers) and its route ended with 3,825 violations (2,674 shorts), most at the south crossing (x = 356
-  to 421 um, y = 65 to 130 um) and the northwest crossing (runs/top-14f-eco.rst). The flow takes a route
+  to 421 um, y = 65 to 130 um) and the northwest crossing (runs/top-14f-eco.rst). top-16, whose tree stage
+  put 3,010 hold buffers in (58 in top-15), leaves 657 congested places at global route and 1,602 violations
+  (826 shorts) after four detailed-route rounds, most in the hub's upper left and at the east crossing; its
+  ECO round had not finished when this was written (runs/top-16-hold-by-mode.rst). Repair at the top's global
+  route, tried with bounded incremental rounds, had not finished ten setup moves in 28 minutes and is not
+  used while the route overflows. The flow takes a route
   with violations on through one ECO round to GDS (`route_violations_allowed`,
   `flow/shehnai_desc/route_iterations`, `flow/shehnai_desc/eco_route_iterations`,
   `flow/shehnai_desc/eco_rounds`). The feeds cross columns 1 and 4 in the horizontal channels with 340 to
@@ -106,15 +113,24 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   wrong: the flow measures late arrivals, sign-off the midpoint of early and late.
 - The tile's timing view has one clock-to-output table, from its late path, and a lumped 11.3 fF clock pin,
   so the top reads hold on the tiles' outputs better than flat timing (top-14e-pre at SS: -48.3 ps against
-  -91.5 ps). The ECO repair takes an early derate of 0.80 on the tiles (`macro_hold_derate`); sign-off's
-  slack check reads the top with the view and the SDC's 0.95, so flat timing stays the check of those paths.
+  -91.5 ps). Every hold repair of the top takes an early derate of 0.80 on the tiles (`macro_hold_derate`,
+  `flow/tcl/hold_repair.tcl`), and repairs with the test controls held at 0 and then at 1, as the sign-off modes
+  hold them (the tree stage's repair had stopped on a scan-enable path that neither mode times); sign-off's slack
+  check reads the top with the view and the SDC's 0.95, so flat timing stays the check of those paths. In flat
+  timing of top-14g, hold out of the tiles is met (+13.2 ps SS, +4.6 ps FF).
 - The scan links through the tiles stand in the top's RTL; on the routed top-14f sign-off's equiv (6 of 6)
   and rtl pass with the macros, and the scan shift passes through all 9 chains of its routed netlist
   (951 s; top-14e-pre's 874 s).
-- The ECO round's route of top-14f left the `clk` port's pin unconnected to the clock root's buffers:
-  sign-off's lvs and routing report the open and parasitics fails on it, and flat timing stops at its
-  annotation check, so it gives no slack for top-14f. The flow has no check of its own that every port
-  net reaches its pin after a route.
+- The ECO round's route of top-14f left the `clk` port's pin unconnected to the clock root's buffers (sign-off's
+  lvs, routing and parasitics found it). The pin, like 270 other ports, lay on no routing track (DRT-0421). The
+  top's floorplan now centres every pin on a track of its layer and checks it, and every detailed route runs
+  `flow/tcl/port_check.tcl`, which routes an unreached port's net once more and fails the stage if it stays open
+  (it flags clk on top-14f's final database and nothing on its first route). top-14g is top-14f with that net
+  routed again by a one-off script; its other 3,835 router violations remain.
+- The weight store's registers are clocked late: at top-16's global route 561 ps at FF against 372 ps for the
+  result merge's registers (189 ps of skew), 110 ps later than the tree stage's estimate, since their clock nets
+  come out about twice their estimated length there. Routing the clock on M5 to M7 only (trial) gave 210 ps of
+  skew and 44 ps worse setup at global route. This skew sets most of the top's hold repair inside the weight store.
 - Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
   bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
@@ -127,7 +143,9 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
-  flat timing of top-14f has not been run; the routed top's Vt
+  top-14g (top-14f with its clk port routed): func SS setup -169.2 ps, hold -26.5 ps, func FF hold -37.6 ps,
+  shift SS hold -23.7 ps, shift FF hold -25.3 ps, with hold into and out of the tiles met
+  (runs/top-16-hold-by-mode.rst); the routed top's Vt
   baseline is 14.7% SLVT, 55.8% RVT, TT leakage 3,089 uW with the tiles, and the scan shift passes
   through all 9 chains of its routed netlist (runs/top-12-stage-feeds.rst). The reset-state check runs
   on the top's RTL and the tile's netlist; the top's gate netlist has no four-state run. `make signoff` has not been run whole.
