@@ -38,12 +38,15 @@ Changes (commit e781df8):
 top-14g: top-14f with the clk port routed again
 ------------------------------------------------
 
-A one-off script (not in the flow) read top-14f's ECO database, removed the
-clk net's wire (the only open port) and ran ``detailed_route`` for two
-rounds (4 threads, 48 minutes each; 3,835 violations after both, 3,825
-before). Afterwards ``open_ports`` returned none. ``flow/tcl/final.tcl`` and
-the GDS stream then ran with the Makefile's commands (commit c643893's
-scripts). The flow's final report::
+A repair script, run once on top-14f's ECO database (committed afterwards,
+with an error added for a port that stays open, as
+``flow/tcl/reroute_ports.tcl``; ``LEVEL=shehnai_desc ROUTE_FROM=5_6_eco_open
+ROUTE_TO=5_6_eco``), removed the clk net's wire (the only open port) and ran
+``detailed_route`` for two rounds (4 threads, about 45 minutes each; 3,835
+violations after both, 3,825 before). Afterwards ``open_ports`` returned
+none. ``flow/tcl/final.tcl`` and the GDS stream then ran with the Makefile's
+commands (commit c643893's scripts), outside make, whose stage hashes of
+that copied build were stale. The flow's final report::
 
     final SS: setup WNS -169.2 ps, TNS -5921.4 ps, hold WNS -26.0 ps, TNS -86.8 ps
     final FF: setup WNS  +95.3 ps, TNS 0.0 ps,     hold WNS -25.3 ps, TNS -416.1 ps

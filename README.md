@@ -70,7 +70,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit c643893 passed 10 of 10 steps in 39 minutes on this machine (4 flow threads, empty HOME); later commits change records, the README and the pending list. The time goes mostly to the two
+A clean clone of commit 5bb6786 passed 10 of 10 steps in 48 minutes on this machine (4 flow threads, empty HOME, beside a top detailed route); later commits change records, the README, the pending list, the `signoff` target's flat timing step and a repair script that no target runs. The time goes mostly to the two
 placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
@@ -126,7 +126,7 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   top's floorplan now centres every pin on a track of its layer and checks it, and every detailed route runs
   `flow/tcl/port_check.tcl`, which routes an unreached port's net once more and fails the stage if it stays open
   (it flags clk on top-14f's final database and nothing on its first route). top-14g is top-14f with that net
-  routed again by a one-off script; its other 3,835 router violations remain.
+  routed again by `flow/tcl/reroute_ports.tcl` (no make target runs it); its other 3,835 router violations remain.
 - The weight store's registers are clocked late: at top-16's global route 561 ps at FF against 372 ps for the
   result merge's registers (189 ps of skew), 110 ps later than the tree stage's estimate, since their clock nets
   come out about twice their estimated length there. Routing the clock on M5 to M7 only (trial) gave 210 ps of
