@@ -139,9 +139,26 @@ keep-outs, 204 metal spacing, 99 cut spacing, 65 rechecks, 63 end-of-line
 spacing, 9 cut shorts. Most lie in the hub's upper left (x = 194 to 324 um,
 y = 194 to 259 um: 653) and at the east crossing (x = 583 to 648 um, y = 65
 to 130 um: 197). The port check printed ``detailed route: every port's pin
-reached by its wire``, and the log has no DRT-0421. The extraction followed;
-the ECO round (``5_4_eco``) was still running when this record was written,
-so top-16 has no final figures here.
+reached by its wire``, and the log has no DRT-0421. The extraction followed.
+
+The ECO round (``5_4_eco``, ``flow/eco_route.sh``) was still running when
+this record was written, so top-16 has no final figures here. Its first
+attempt, from its log: the port balance delayed early port registers' leaf
+nets in five rounds (307, 282, 221, 67 and 5 registers) and hung two late
+groups of three on tile 6's clock pin (578 port
+registers then within -19.6 to +35.4 ps of the mean, 8 outside 20 ps);
+setup repair resized 153 cells; hold repair with the test controls at 0
+found 1,364 endpoints from -132.2 ps (TNS -31,103 ps; the worst a tile's
+output into the northwest stage's ``group_data``) and inserted 6,171 hold
+buffers (top-14f: 5,950), and with them at 1 found none; 7,496 new or
+changed cells, the wires of 4,668 nets removed. Its route stopped 4.5
+minutes into round 0 on DRT-1231 (``skid_data[108]/SE`` without an access
+point), and the second attempt, with that pin's nets stripped too, was
+running. The repair printed EST-0027 (no estimated parasitics, wire load
+models used) for the nets that it creates. Moving the tiles' hold repair to
+the tree stage therefore did not lower the ECO's count: the routed clock
+skew (the weight store's late clock above, and tiles 6, 7, 13 and 14 at 55
+to 68 ps after the top's mean) sets it.
 
 The weight store's late clock
 -----------------------------

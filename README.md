@@ -92,7 +92,8 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   to 421 um, y = 65 to 130 um) and the northwest crossing (runs/top-14f-eco.rst). top-16, whose tree stage
   put 3,010 hold buffers in (58 in top-15), leaves 657 congested places at global route and 1,602 violations
   (826 shorts) after four detailed-route rounds, most in the hub's upper left and at the east crossing; its
-  ECO round had not finished when this was written (runs/top-16-hold-by-mode.rst). Repair at the top's global
+  ECO round had not finished when this was written; its repair inserted 6,171 hold buffers (5,950 in top-14f),
+  so the routed clock skew, not the tree stage's repair, sets that count (runs/top-16-hold-by-mode.rst). Repair at the top's global
   route, tried with bounded incremental rounds, had not finished ten setup moves in 28 minutes and is not
   used while the route overflows. The flow takes a route
   with violations on through one ECO round to GDS (`route_violations_allowed`,
