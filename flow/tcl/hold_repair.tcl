@@ -9,6 +9,8 @@
 # blocks for the repair, and the SDC's (sdc_early_derate) is put back afterwards: a block's timing view
 # holds one clock-to-output table, from its late path, and its clock pin as a lumped load, so its early
 # outputs read too late in the view (flow/shehnai_desc/settings.tcl).
+# Where the settings give hold_delay_cells, those cells (the kit's delay cells, which the platform's
+# *xp* pattern bars) are free for the repair only, and barred again afterwards.
 
 proc hardened_blocks {} {
   set blocks {}
@@ -29,6 +31,11 @@ proc repair_hold_modes {margin} {
       puts "hold repair: early cell derate $::macro_hold_derate on [llength $blocks] blocks"
     }
   }
+  if {[info exists ::hold_delay_cells]} {
+    set delay_cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $delay_cells
+    puts "hold repair: [llength $delay_cells] delay cells free"
+  }
   set test_controls [get_ports {scan_en test_mode}]
   if {[info exists ::hold_repair_by_mode] && $::hold_repair_by_mode} {
     foreach value {0 1} {
@@ -42,5 +49,8 @@ proc repair_hold_modes {margin} {
   }
   if {[llength $blocks]} {
     set_timing_derate -early -cell_delay $::sdc_early_derate $blocks
+  }
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use $delay_cells
   }
 }
