@@ -138,6 +138,8 @@ set hold_margin 5                    ;# ps
 # Only the two tiles that face one channel share a leaf, so the tiles' branches stay balanced.
 # A cluster size of 1 crashed the tree builder (CTS-0013 reported -2147483648 buffers, then signal 11).
 set macro_cluster_size 2
+# Units whose registers get a clock tree of their own below one buffer (flow/tcl/clock_tree.tcl).
+set clock_subtree_units {u_weight_store}
 set macro_cluster_diameter 40        ;# um
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set tile_clock_tolerance 10          ;# ps, tile registers early against the top's mean

@@ -12,6 +12,45 @@ read_sdc flow/sdc/${level}_func.sdc
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunks run, not at the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer $clock_wire_layer
+# CLOCK SUB-TREES
+# The registers of each unit that the level's settings name in clock_subtree_units are hung on a buffer
+# at their centroid before the tree is built, so that the tree builder gives them a tree of their own
+# below that buffer instead of sharing them out over branches that part at the tree's first level.
+if {[info exists clock_subtree_units]} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set root_master [[ord::get_db] findMaster $clock_root_buffer]
+  foreach unit $clock_subtree_units {
+    set iterms {}
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "${unit}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend iterms $iterm
+      }
+    }
+    if {![llength $iterms]} {
+      error "clock sub-tree: no register of $unit on the clk net"
+    }
+    set name "clksub_[string map {. _} $unit]"
+    set buffer [odb::dbInst_create $block $root_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      set box [[$iterm getInst] getBBox]
+      incr sx [$box xMin]
+      incr sy [$box yMin]
+    }
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock sub-tree: [llength $iterms] registers of $unit on $name"
+  }
+}
 set tree_options {}
 if {[info exists macro_cluster_size]} {
   lappend tree_options -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter
