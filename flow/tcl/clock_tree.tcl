@@ -17,6 +17,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # at their centroid before the tree is built, so that the tree builder gives them a tree of their own
 # below that buffer instead of sharing them out over branches that part at the tree's first level.
 if {[info exists clock_subtree_units]} {
+  source flow/tcl/port_balance.tcl
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk] getNet]
   set root_master [[ord::get_db] findMaster $clock_root_buffer]
@@ -31,24 +32,8 @@ if {[info exists clock_subtree_units]} {
     if {![llength $iterms]} {
       error "clock sub-tree: no register of $unit on the clk net"
     }
-    set name "clksub_[string map {. _} $unit]"
-    set buffer [odb::dbInst_create $block $root_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    set sx 0
-    set sy 0
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-      set box [[$iterm getInst] getBBox]
-      incr sx [$box xMin]
-      incr sy [$box yMin]
-    }
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    puts "clock sub-tree: [llength $iterms] registers of $unit on $name"
+    hang_clock_iterms "clksub_[string map {. _} $unit]" $root_master $clock_net $iterms
+    puts "clock sub-tree: [llength $iterms] registers of $unit on clksub_[string map {. _} $unit]"
   }
 }
 set tree_options {}

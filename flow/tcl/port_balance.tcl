@@ -60,9 +60,32 @@ proc port_register_clock_pins {} {
   return [dict values $pins]
 }
 
+# A buffer of the given master named NAME, with a new clock net NAME_net that takes over the given
+# clock pins (odb iterms), driven from clock_net and placed at the pins' cells' centroid. Made in odb,
+# since insert_buffer on a single load crashed in this OpenROAD.
+proc hang_clock_iterms {name master clock_net iterms} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    set box [[$iterm getInst] getBBox]
+    incr sx [$box xMin]
+    incr sy [$box yMin]
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # One delay buffer (clock_delay_buffer in the level's settings) between a leaf net and the given
-# registers' clock pins, at their centroid. Made in odb, since insert_buffer on a single load crashed
-# in this OpenROAD.
+# registers' clock pins, at their centroid.
 set port_delay_count 0
 proc delay_port_registers {prefix clock_net pins} {
   global clock_delay_buffer port_delay_count
@@ -74,23 +97,11 @@ proc delay_port_registers {prefix clock_net pins} {
     set name "${prefix}_$port_delay_count"
   }
   incr port_delay_count
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set sx 0
-  set sy 0
+  set iterms {}
   foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $net
-    set box [[$iterm getInst] getBBox]
-    incr sx [$box xMin]
-    incr sy [$box yMin]
+    lappend iterms [sta::sta_to_db_pin $pin]
   }
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
+  hang_clock_iterms $name $master $clock_net $iterms
 }
 
 # LATE PORT REGISTERS
