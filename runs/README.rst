@@ -477,7 +477,7 @@ stage that the run did not reach.
      - `top-16-hold-by-mode.rst`
    * - top-16
      - shehnai_desc
-     - detailed route, four rounds (ECO round not finished)
+     - detailed route, four rounds (ECO round stopped in its route, `top-18-weight-store-tree.rst`)
      - -91.0 (global route)
      - -10,634
      - -75.1 (FF)
@@ -486,3 +486,25 @@ stage that the run did not reach.
      - 47,327
      - 7,497.2 (cells)
      - `top-16-hold-by-mode.rst`
+   * - top-17
+     - shehnai_desc
+     - global route (delay cells in hold repair; detailed route stopped in round 0)
+     - -101.5 (global route)
+     - -12,257
+     - -71.9 (FF)
+     - 662
+     - 
+     - 46,030
+     - 7,452.6 (cells)
+     - `top-18-weight-store-tree.rst`
+   * - top-18
+     - shehnai_desc
+     - global route (top-17 with the weight store on a clock tree of its own); detailed route running
+     - -76.6 (global route)
+     - -7,202
+     - -39.6 (FF)
+     - 671
+     - 
+     - 46,553
+     - 7,512.0 (cells)
+     - `top-18-weight-store-tree.rst`

@@ -163,9 +163,9 @@ set sdc_early_derate 0.95
 # Hold is repaired with the test controls held at 0 and then at 1, as sign-off's func and shift modes
 # hold them, not with them free (flow/tcl/hold_repair.tcl).
 set hold_repair_by_mode 1
-# The kit's RVT delay cells are free for hold repair (the platform's *xp* pattern bars them): on top-16's
-# ECO round 3,883 of the 6,106 hold buffers drove another hold buffer, chains of BUFx2 of about 20 ps each
-# at FF that crowd the weight store's corner of the hub.
+# The kit's RVT delay cells are free for hold repair (the platform's *xp* pattern bars them): in top-16's
+# database after its ECO repair, 3,883 of the 6,106 hold buffers drove another hold buffer (chains of
+# BUFx2, about 20 ps each at FF).
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps

@@ -1,0 +1,132 @@
+========================================================
+top-17 and top-18: delay cells and the weight store tree
+========================================================
+
+Runs of the top (``shehnai_desc``) on tile-10c's views, from top-16's
+placement (``3_2_detail_place.odb``, the synthesis of top-15), each in a
+worktree of its own with the stages' commands run directly at a fixed
+thread count (4 threads to global route, 8 from detailed route on).
+Figures are the flow's own reports (``reports/*_summary.txt``,
+``reports/*_clock_FF.rpt``) unless a line says otherwise.
+
+top-16's ECO round, second attempt
+==================================
+
+top-16's ECO round had been cut off with its run's machine session. Its
+second attempt was started again with the pin of the first attempt's
+DRT-1231 (``u_load_dist.u_grad_in.skid_data[108]$_DFF_P_/SE``) among the
+stripped nets: the repair gave the same 7,496 new or changed cells and
+stripped 4,673 nets; the route's round 0 had reached 90% with 52,824
+violations after 34 minutes when it was stopped for top-17's route (both
+routes together do not fit in memory beside the sign-off drc run below).
+top-16 has no final database.
+
+top-17: the kit's delay cells in hold repair
+============================================
+
+Change (commit 5bf4a3f): ``flow/tcl/hold_repair.tcl`` frees the cells that
+the level's settings list in ``hold_delay_cells`` for the hold repair only
+and bars them again after it; the top lists the RVT delay cells
+HB1xp67 to HB4xp67, which the platform's ``*xp*`` pattern bars. Of the
+6,106 hold cells in top-16's database after its ECO repair (tree stage and
+ECO round together, read on ``5_4_eco_unrouted.odb``), 3,883 drove another
+hold cell: chains of BUFx2, about 20 ps each at FF. The same
+commit lets the top's first detailed route run to round 8
+(``flow/shehnai_desc/route_iterations``): top-16's round 3 alone took 18.6
+minutes from 9,425 violations to 1,602.
+
+Tree stage (top-16 in brackets): 1,287 hold cells, all HB4xp67, in the
+stage's database (2,237, all BUFx2); 46,030 cells (47,327). SS setup +0.2
+ps, hold +20.2 ps; FF hold -0.7 ps (+5.0 ps; the repair ended on
+``scan_head[1]`` SI at -1.0 ps within its 5 ps margin, RSZ-0064).
+
+Global route::
+
+                          top-17              top-16
+    congested places      662 (overflow 771)  657 (769)
+    SS setup              -101.5 ps (TNS -12,257)  -91.0 (-10,634)
+    SS hold               -56.7 ps (TNS -1,317)    -59.0 (-2,034)
+    FF hold               -71.9 ps (TNS -5,485)    -75.1 (-9,881)
+    clock skew at FF      201.4 ps            189.2 ps
+
+The delay cells halved the hold cells and the FF hold TNS, but the skew,
+which sets the hold repair, stayed. top-17's detailed route was stopped in
+its round 0 for top-18, which carries the same change.
+
+top-18: the weight store on a tree of its own
+=============================================
+
+At top-16's global route the weight store's registers were clocked up to
+189 ps after the result merge's, and neighbouring weight registers 130 ps
+apart (``weight[103][3]`` at 402.4 ps, ``weight[103][9]`` at 532.5 ps at
+FF; their scan link was the worst hold path). The register tree spans the
+whole die (the tiles' channel stages and port registers are its sinks too),
+so its first split runs through the hub and the store's registers hang on
+branches that part at the root. Read on top-17's global route, the capture
+branch of ``weight[142][10]`` had three stages of 48 to 58 ps (others 20 to
+27 ps) on long clock nets, one of them ``clknet_2_0_2_clk_regs``, whose
+non-default rule the global router dropped to relieve congestion
+(GRT-0273).
+
+Change (commits a8272f1 and 0a5d71d): ``flow/tcl/clock_tree.tcl`` hangs the
+registers of each unit in the settings' ``clock_subtree_units`` (the top:
+``u_weight_store``) on one BUFx12 at their centroid before the tree is
+built, so that the tree builder gives them a tree of their own below it.
+On top-16's placement: 2,177 registers on ``clksub_u_weight_store`` at
+(273.9, 193.9) um; its tree has 125 leaf buffers, a depth of 3 to 4 and an
+average sink wire of 39.25 um; the tree builder's latency balance inserted
+44 delay buffers (5 before), and the mean clock arrival of the top's
+registers at SS rose from 702.6 to 797.8 ps (``clock balance:`` line of
+the tree stage's log).
+
+Tree stage: 1,487 hold cells (HB4xp67), 46,553 cells; SS setup 0.0 ps,
+hold -0.8 ps; FF hold -18.0 ps (TNS -64.2 ps); clock skew at FF 79.3 ps.
+
+Global route (top-17 in brackets)::
+
+    congested places      671 (662)
+    SS setup              -76.6 ps, TNS -7,202 (-101.5, -12,257)
+    SS hold               -25.1 ps, TNS -1,161 (-56.7, -1,317)
+    FF hold               -39.6 ps, TNS -5,799 (-71.9, -5,485)
+    clock skew at FF      79.5 ps (201.4)
+
+The skew that global routing added on top of the tree's estimate is gone
+(79.3 ps after the tree, 79.5 ps at global route). The worst hold paths at
+FF are now the force_ready port into the force queue's head registers
+(-39.6 ps), ``u_weight_store.rc2`` into the broadcast registers (-38.7 ps)
+and tile 11's outputs into the northwest stage (-34.1 ps). The worst setup
+path is still the weight store's write enable (``access_row[1]`` into
+``weight[9][1]``), which no repair has touched at this stage (the global
+route stage does not repair while the route overflows).
+
+Congestion
+==========
+
+Of top-16's 657 congested places at global route, 416 lie on two nets
+(208 each) that cross a tile where no horizontal layer is free (capacity
+0): ``net2702`` between two wire buffers of the placement's repair at x =
+255.0 and 133.6 um, y = 196 um, across tile 7 (a scan link from the hub to
+``u_channel_southwest.group_data[0]``), and ``net2753`` between x = 263.2
+and 384.6 um, y = 56 to 65 um, across tile 2. The detailed router takes
+them round the tiles. The other congested places lie in slots (1, 0),
+(4, 0), (1, 1) and (2, 2) (122, 82, 70 and 17 overflow), the channel
+crossings beside the hub.
+
+ECO round: estimates for the repair's new nets
+==============================================
+
+Read on top-14g's final report: the path at -169.2 ps
+(``access_lane[7]`` into ``weight[151][9]``) runs through BUFx2 stages that
+the ECO round's repair_design had made (``wire7110`` 36.8 fF,
+``load_slew7081`` 33.9 fF, ``load_slew7011`` 25.4 fF and 221.6 ps). The
+round read only the extraction, so the estimator had no source (EST-0027,
+wire load models, four times in top-16's ECO log) and the nets that the
+repair made had no wire load at all while it sized them. Change (commit
+046ff64): ``flow/tcl/eco.tcl`` estimates placement parasitics first and
+reads the extraction over them. On top-16's route the worst setup slack
+(-156.35 ps) and TNS (-22,203.18 ps) read the same with and without the
+estimates, so every extracted net keeps its SPEF; the estimator's source is
+then placement, and the nets that the repair makes or changes get Steiner
+estimates. A trial on the tile's first route (``eco.tcl`` alone, 2
+threads): no EST-0027, 53 hold buffers, 64 new or changed cells. top-18's
+ECO round runs with this change.
