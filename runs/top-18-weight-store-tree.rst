@@ -130,3 +130,20 @@ then placement, and the nets that the repair makes or changes get Steiner
 estimates. A trial on the tile's first route (``eco.tcl`` alone, 2
 threads): no EST-0027, 53 hold buffers, 64 new or changed cells. top-18's
 ECO round runs with this change.
+
+Sign-off drc on top-14g
+=======================
+
+``signoff run signoff/shehnai_desc.toml --only drc -j 6`` on top-14g's
+database and GDS (top-14f with its clk net routed again; 3,835 router
+violations), beside the routes above: the deck ran to its end on its 812
+windows (a fifth of the die's 4,056) in 11,674 s. The GDS matches the
+database (``gds/wires``, ``gds/cells`` pass); 655 markers over 18 rules
+(M6.AUX.3 284, V6.S.1-2-3 107, M7.S.1 64, M5.S.2 44, M4.S.2 32, the rest
+20 or fewer each) are judged, and 442,490 markers in 21 rules that stock
+blocks break too are not. Most judged markers lie at the south crossing
+(x = 380 to 400 um, y = 90 to 110 um), the hub's left edge beside the
+weight store (x = 270 um, y = 190 to 200 um) and the northwest crossing
+(x = 120 to 140 um, y = 270 to 310 um), where the router left its
+violations. Excerpt: ``runs/excerpts/top-14g-signoff-drc.txt``. This is
+the first drc result on a top GDS.
