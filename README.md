@@ -19,8 +19,10 @@ after seven rounds with 3,825 violations (2,674 shorts) and the clk port's pin u
 port's net routed again (3,835 violations): the flow's final report reads SS setup -169.2 ps (weight store write enables),
 hold -26.0 ps SS and -25.3 ps FF; flat timing of the hierarchy reads SS setup -169.2 ps, hold -26.5 ps SS and -37.6 ps FF,
 with hold on the tiles' outputs met (runs/top-16-hold-by-mode.rst). The flow now puts the top's pins on their tracks,
-checks every port's connection after each route, and repairs hold in both test-control states with the tiles' derate from
-the tree on (top-16, in progress). **RTL freeze is declared at commit c141046.**
+checks every port's connection after each route, repairs hold in both test-control states with the tiles' derate and the
+kit's delay cells, gives the weight store a clock tree of its own, and estimates the ECO repair's new nets. On top-16's
+placement that took the clock skew at global route from 189.2 to 79.5 ps and SS setup there from -91.0 to -76.6 ps (top-18;
+its route was running when this was written, runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
@@ -92,8 +94,12 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   to 421 um, y = 65 to 130 um) and the northwest crossing (runs/top-14f-eco.rst). top-16, whose tree stage
   put 3,010 hold buffers in (58 in top-15), leaves 657 congested places at global route and 1,602 violations
   (826 shorts) after four detailed-route rounds, most in the hub's upper left and at the east crossing; its
-  ECO round had not finished when this was written; its repair inserted 6,171 hold buffers (5,950 in top-14f),
-  so the routed clock skew, not the tree stage's repair, sets that count (runs/top-16-hold-by-mode.rst). Repair at the top's global
+  ECO round's repair inserted 6,171 hold buffers (5,950 in top-14f), so the routed clock skew, not the tree
+  stage's repair, sets that count (runs/top-16-hold-by-mode.rst); its route was stopped in round 0 for top-17
+  and top-18, so top-16 has no final database. The ECO round's repair had no estimate for the nets it made
+  (EST-0027): in top-14f it put BUFx2 stages on the weight store's write enables that drove 25 to 40 fF once
+  routed, the -169.2 ps path. It now estimates placement parasitics under the extraction, so new nets get
+  Steiner estimates (runs/top-18-weight-store-tree.rst). Repair at the top's global
   route, tried with bounded incremental rounds, had not finished ten setup moves in 28 minutes and is not
   used while the route overflows. The flow takes a route
   with violations on through one ECO round to GDS (`route_violations_allowed`,
@@ -128,10 +134,18 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   `flow/tcl/port_check.tcl`, which routes an unreached port's net once more and fails the stage if it stays open
   (it flags clk on top-14f's final database and nothing on its first route). top-14g is top-14f with that net
   routed again by `flow/tcl/reroute_ports.tcl` (no make target runs it); its other 3,835 router violations remain.
-- The weight store's registers are clocked late: at top-16's global route 561 ps at FF against 372 ps for the
+- The weight store's registers were clocked late: at top-16's global route 561 ps at FF against 372 ps for the
   result merge's registers (189 ps of skew), 110 ps later than the tree stage's estimate, since their clock nets
-  come out about twice their estimated length there. Routing the clock on M5 to M7 only (trial) gave 210 ps of
-  skew and 44 ps worse setup at global route. This skew sets most of the top's hold repair inside the weight store.
+  come out about twice their estimated length there, and neighbouring weight registers hung on branches that part
+  at the tree's root. Routing the clock on M5 to M7 only (trial) gave 210 ps of skew. With the store's registers
+  on a tree of their own below one buffer (`clock_subtree_units`), top-18 reads 79.3 ps of skew after the tree and
+  79.5 ps at global route; the tree builder's latency balance then raised the top registers' mean clock arrival
+  at SS from 702.6 to 797.8 ps (44 delay buffers). The kit's delay cells (HB1xp67 to HB4xp67, RVT) are free for
+  hold repair (`hold_delay_cells`): the tree stage put 1,287 to 1,487 of them in where top-16 had 2,237 BUFx2
+  (runs/top-18-weight-store-tree.rst).
+- Two nets cross a tile where no horizontal layer is free (a scan link across tile 7 and a net across tile 2,
+  between wire buffers of the placement's repair in the channels either side); they hold 416 of top-16's 657
+  congested places at global route, and the detailed router takes them round the tiles.
 - Changes to `flow/tcl/global_route.tcl`, `flow/tcl/detail_route.tcl`, `flow/tcl/eco.tcl` (grid search,
   bounded incremental route) and `flow/tcl/detail_place.tcl` (a wider legalizer window) that the top
   called for also change inputs of the tile's stages, so the next whole make reruns the tile from its
