@@ -112,24 +112,31 @@ them round the tiles. The other congested places lie in slots (1, 0),
 (4, 0), (1, 1) and (2, 2) (122, 82, 70 and 17 overflow), the channel
 crossings beside the hub.
 
-ECO round: estimates for the repair's new nets
-==============================================
+ECO round: estimates for the repair's new nets (tried, taken back)
+==================================================================
 
 Read on top-14g's final report: the path at -169.2 ps
 (``access_lane[7]`` into ``weight[151][9]``) runs through BUFx2 stages that
 the ECO round's repair_design had made (``wire7110`` 36.8 fF,
 ``load_slew7081`` 33.9 fF, ``load_slew7011`` 25.4 fF and 221.6 ps). The
-round read only the extraction, so the estimator had no source (EST-0027,
+round reads only the extraction, so the estimator has no source (EST-0027,
 wire load models, four times in top-16's ECO log) and the nets that the
-repair made had no wire load at all while it sized them. Change (commit
-046ff64): ``flow/tcl/eco.tcl`` estimates placement parasitics first and
-reads the extraction over them. On top-16's route the worst setup slack
-(-156.35 ps) and TNS (-22,203.18 ps) read the same with and without the
-estimates, so every extracted net keeps its SPEF; the estimator's source is
-then placement, and the nets that the repair makes or changes get Steiner
-estimates. A trial on the tile's first route (``eco.tcl`` alone, 2
-threads): no EST-0027, 53 hold buffers, 64 new or changed cells. top-18's
-ECO round runs with this change.
+repair makes have no wire load at all while it sizes them.
+
+Tried (commit 046ff64): ``flow/tcl/eco.tcl`` estimated placement parasitics
+first and read the extraction over them. On top-16's route the worst setup
+slack (-156.35 ps) and TNS (-22,203.18 ps) read the same with and without
+the estimates, so every extracted net kept its SPEF, and a trial on the
+tile's first route (``eco.tcl`` alone, 2 threads) ran without EST-0027 (53
+hold buffers, 64 new or changed cells). On top-18 the round then stopped
+twice: first at repair_design with EST-0104 (inconsistent parasitics
+state: the port balance's edits had left nets with out-of-date
+estimates), and, with the estimates and the extraction read again after the
+balance, at repair_timing with GRT-0703 (no routing segment at a pin
+position), after repair_design had inserted 904 buffers for 1,093 slew
+violations. The change was taken back, and top-18's ECO round runs with the
+extraction alone, as top-16's did. The missing estimates stay a listed
+weakness.
 
 Sign-off drc on top-14g
 =======================

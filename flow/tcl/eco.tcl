@@ -25,13 +25,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Placement estimates first, then the extraction over them: every extracted net takes its SPEF (on
-# top-16's route the worst setup slack and TNS read the same with and without the estimates below),
-# and the estimator's source is then placement, so the nets that the repair makes or changes get
-# Steiner estimates. With the SPEF alone the estimator had no source (EST-0027): the repair's new nets
-# had no wire load at all, and the BUFx2 stages that repair_design put on the weight store's write
-# enables in top-14f drove 25 to 40 fF once routed (221.6 ps for one stage; setup -169.2 ps).
-estimate_parasitics -placement
 foreach scene_corner $corners {
   read_spef -corner $scene_corner $build/$source.spef
 }

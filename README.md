@@ -20,7 +20,7 @@ port's net routed again (3,835 violations): the flow's final report reads SS set
 hold -26.0 ps SS and -25.3 ps FF; flat timing of the hierarchy reads SS setup -169.2 ps, hold -26.5 ps SS and -37.6 ps FF,
 with hold on the tiles' outputs met (runs/top-16-hold-by-mode.rst). The flow now puts the top's pins on their tracks,
 checks every port's connection after each route, repairs hold in both test-control states with the tiles' derate and the
-kit's delay cells, gives the weight store a clock tree of its own, and estimates the ECO repair's new nets. On top-16's
+kit's delay cells, and gives the weight store a clock tree of its own. On top-16's
 placement that took the clock skew at global route from 189.2 to 79.5 ps and SS setup there from -91.0 to -76.6 ps (top-18;
 its route was running when this was written, runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
 
@@ -96,10 +96,10 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   (826 shorts) after four detailed-route rounds, most in the hub's upper left and at the east crossing; its
   ECO round's repair inserted 6,171 hold buffers (5,950 in top-14f), so the routed clock skew, not the tree
   stage's repair, sets that count (runs/top-16-hold-by-mode.rst); its route was stopped in round 0 for top-17
-  and top-18, so top-16 has no final database. The ECO round's repair had no estimate for the nets it made
+  and top-18, so top-16 has no final database. The ECO round's repair has no estimate for the nets it makes
   (EST-0027): in top-14f it put BUFx2 stages on the weight store's write enables that drove 25 to 40 fF once
-  routed, the -169.2 ps path. It now estimates placement parasitics under the extraction, so new nets get
-  Steiner estimates (runs/top-18-weight-store-tree.rst). Repair at the top's global
+  routed, the -169.2 ps path. Placement estimates under the extraction were tried and taken back: top-18's
+  ECO round then stopped in repair_timing with GRT-0703 (runs/top-18-weight-store-tree.rst). Repair at the top's global
   route, tried with bounded incremental rounds, had not finished ten setup moves in 28 minutes and is not
   used while the route overflows. The flow takes a route
   with violations on through one ECO round to GDS (`route_violations_allowed`,
