@@ -99,6 +99,44 @@ path is still the weight store's write enable (``access_row[1]`` into
 ``weight[9][1]``), which no repair has touched at this stage (the global
 route stage does not repair while the route overflows).
 
+Detailed route and ECO round of top-18
+--------------------------------------
+
+First detailed route (8 threads, rounds 0 to 8, 2 h 44 min): 31,442,
+10,224, 9,741, 1,591, 1,020, 875, 798, 689 and 577 violations (top-16 after
+round 3: 1,602). Of the 577 left, 360 are shorts, 88 metal spacing, 60
+end-of-line keep-outs and 54 cut spacing; the most lie at the hub's upper
+left corner (x = 255 to 265 um, y = 245 to 265 um: 82), the northwest
+crossing (x = 130 um, y = 260 um: 31) and the east crossing (x = 600 to
+610 um, y = 120 to 130 um: 74). Every port's pin is reached by its wire
+(``flow/tcl/port_check.tcl``).
+
+ECO round, repair on the route's extraction (``5_4_eco.log``):
+
+- Port register balance: 578 port registers from -19.6 to +77.2 ps of the
+  mean (793.3 ps at SS), 238 outside the 20 ps tolerance after three
+  rounds of delay buffers on early leaf nets (265, 95 and 8 registers).
+  The late ones are the force queue's head registers (leaf nets
+  ``clknet_leaf_536`` to ``545``, +40 to +78 ps), which lie 208 to 234 um
+  from the nearest tile clock pin, beyond the 150 um reach of the late-group
+  step, and are left.
+- repair_design: 885 buffers for 1,093 slew and 4 capacitance violations.
+- Setup: from -115.0 ps (388 endpoints) to -6.4 ps (2 endpoints, the force
+  queue's write pointer).
+- Hold, test controls at 0: from -96.8 ps (808 endpoints, TNS -17.1 ns) to
+  -47.0 ps (TNS -1.21 ns), stopped on the force queue's head registers
+  (RSZ-0064), whose paths from force_ready have no setup slack for delay;
+  at 1: 85 endpoints, the same worst.
+- 2,594 new or changed cells (top-16: 7,496), 2,482 nets stripped for the
+  route (top-16: 4,673).
+
+The ECO round changed a third as many cells as top-16's. The worst hold
+miss left is a clock balance item: the force queue's head registers are
+clocked 40 to 78 ps after the mean, and the late-group step cannot reach a
+tile clock pin from there. Why their branch comes that late was not read
+in this run. The route of the stripped nets was running when this record
+was written.
+
 Congestion
 ==========
 
