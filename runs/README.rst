@@ -499,12 +499,12 @@ stage that the run did not reach.
      - `top-18-weight-store-tree.rst`
    * - top-18
      - shehnai_desc
-     - first detailed route, rounds 0 to 8 (top-17 with the weight store on a clock tree of its own); ECO route running
+     - ECO round routed (top-17 with the weight store on a clock tree of its own); final stage running
      - -76.6 (global route)
      - -7,202
      - -39.6 (FF)
      - 671
-     - 577 router violations (first route)
+     - 1,069 router violations after the ECO route (577 after the first)
      - 46,553
      - 7,512.0 (cells)
      - `top-18-weight-store-tree.rst`

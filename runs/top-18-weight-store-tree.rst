@@ -133,9 +133,20 @@ ECO round, repair on the route's extraction (``5_4_eco.log``):
 The ECO round changed a third as many cells as top-16's. The worst hold
 miss left is a clock balance item: the force queue's head registers are
 clocked 40 to 78 ps after the mean, and the late-group step cannot reach a
-tile clock pin from there. Why their branch comes that late was not read
-in this run. The route of the stripped nets was running when this record
-was written.
+tile clock pin from there. Read on the tree stage's database with
+placement estimates: ``head_data[126]``'s leaf buffer
+(``clkbuf_leaf_541_clk_regs``) sits about 108 ps after its parent, whose
+net runs from the hub down to the head registers in the channel above the
+force pins.
+
+The route of the stripped nets (rounds 0 to 6, 1 h 50 min) went 31,514,
+3,963, 3,208, 1,582, 1,292, 1,177 and 1,069 violations (top-14f's ECO
+route: 3,825 after seven rounds). Of the 1,069, 694 are shorts, 148
+end-of-line keep-outs and 106 metal spacing; most lie at the hub's left
+edge beside the weight store (x = 270 um, y = 190 to 210 um: 210), the
+hub's upper left corner (x = 260 um, y = 260 um: 79) and the northwest
+crossing (x = 120 to 130 um, y = 260 to 280 um: 108). Every port's pin is
+reached. The final stage was running when this record was written.
 
 Congestion
 ==========

@@ -23,7 +23,8 @@ checks every port's connection after each route, repairs hold in both test-contr
 kit's delay cells, and gives the weight store a clock tree of its own. On top-16's
 placement that took the clock skew at global route from 189.2 to 79.5 ps and SS setup there from -91.0 to -76.6 ps (top-18);
 its first detailed route, now run to round 8, left 577 violations (top-16: 1,602), and its ECO repair changed 2,594 cells
-(top-16: 7,496). Its ECO route was running when this was written (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
+(top-16: 7,496); its ECO route left 1,069 violations (top-14f: 3,825). Its final stage was running when this was
+written (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
