@@ -499,12 +499,12 @@ stage that the run did not reach.
      - `top-18-weight-store-tree.rst`
    * - top-18
      - shehnai_desc
-     - ECO round routed (top-17 with the weight store on a clock tree of its own); final stage running
-     - -76.6 (global route)
-     - -7,202
-     - -39.6 (FF)
+     - final and GDS after one ECO round (top-17 with the weight store on a clock tree of its own)
+     - -161.8 (final, extracted; -76.6 at global route)
+     - -10,038
+     - -11.8 (SS), -32.7 (FF)
      - 671
      - 1,069 router violations after the ECO route (577 after the first)
-     - 46,553
-     - 7,512.0 (cells)
+     - 48,890
+     - 7,726.5 (cells)
      - `top-18-weight-store-tree.rst`

@@ -146,7 +146,45 @@ end-of-line keep-outs and 106 metal spacing; most lie at the hub's left
 edge beside the weight store (x = 270 um, y = 190 to 210 um: 210), the
 hub's upper left corner (x = 260 um, y = 260 um: 79) and the northwest
 crossing (x = 120 to 130 um, y = 260 to 280 um: 108). Every port's pin is
-reached. The final stage was running when this record was written.
+reached.
+
+Final stage and GDS (``6_1_final``; GDS streamed with the Makefile's
+stream commands, 361 MB, every LEF cell matched), the flow's own report on
+the extraction of each corner::
+
+    SS  setup -161.8 ps (TNS -10,038.2 ps)   hold -11.8 ps (TNS -21.0 ps)
+    FF  setup  +12.5 ps                      hold -32.7 ps (TNS -321.7 ps)
+    48,890 cells of its own (top-14f: 53,255)
+
+Hold is near: the worst holds at FF are force_ready into the force queue's
+head registers (-32.7 ps), the late branch above. Setup is not, and the
+first report lines show why (``reports/final_setup_SS.rpt``)::
+
+    -161.8  u_tile0 -> u_channel_southwest.group_data[124]
+    -150.4  u_tile0 -> u_channel_southwest.group_data[114]
+    -147.5  u_tile0 -> u_channel_southwest.group_data[106]
+    -135.0  u_tile0 -> u_channel_southwest.group_data[109]
+    -128.7  nbr_data[43] -> u_load_dist.u_nbr_in.head_data[43]
+    -125.9  u_weight_store.access_lane[7] -> u_weight_store.weight[135][11]
+    -123.1  u_weight_store.access_lane[7] -> u_weight_store.weight[151][9]
+    -122.0  u_tile15 -> u_channel_north.group_data[114]
+
+Five of these ten paths run through HB4xp67 hold cells, which are slow at
+SS: on the worst, one HB4xp67 drives 16.1 fF of channel wire (the far
+pair's merged result bus) with a 283.5 ps slew and 269.8 ps of delay, and
+three more in series before the register take 132 to 144 ps each. The ECO
+round's repair placed them on nets that had no wire load in its view
+(EST-0027, above), and hold repair checks a cell's setup cost only as its
+own delay at that load. So the delay cells halved the hold cells but cost
+setup at SS where they landed on long wires; the weight store's write
+enables (-125.9 ps) are the EST-0027 case of top-14f again. Not yet
+tried: delay cells only where a net is short, or HB1xp67 alone, or hold
+repair with a setup margin.
+
+``runs/top-18-route.png`` is the final database's picture
+(``flow/tcl/save_picture.tcl``).
+
+.. image:: top-18-route.png
 
 Congestion
 ==========

@@ -23,8 +23,9 @@ checks every port's connection after each route, repairs hold in both test-contr
 kit's delay cells, and gives the weight store a clock tree of its own. On top-16's
 placement that took the clock skew at global route from 189.2 to 79.5 ps and SS setup there from -91.0 to -76.6 ps (top-18);
 its first detailed route, now run to round 8, left 577 violations (top-16: 1,602), and its ECO repair changed 2,594 cells
-(top-16: 7,496); its ECO route left 1,069 violations (top-14f: 3,825). Its final stage was running when this was
-written (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
+(top-16: 7,496); its ECO route left 1,069 violations (top-14f: 3,825). Its final report reads hold -11.8 ps SS and
+-32.7 ps FF (top-14g: -26.0 and -25.3 ps) but SS setup -161.8 ps: the delay cells that its ECO repair put on long channel
+wires, which the repair saw without wire load, take 130 to 270 ps each at SS (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
