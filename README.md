@@ -33,7 +33,7 @@ wires, which the repair saw without wire load, take 130 to 270 ps each at SS (ru
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS; flat timing of top-14g (top-14f with its clk port routed): setup -169.2 ps SS, hold -26.5 ps SS, -37.6 ps FF | tile-10c, top-14e-pre, top-14f, top-14g |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS; flat timing of top-14g (top-14f with its clk port routed): setup -169.2 ps SS, hold -26.5 ps SS, -37.6 ps FF; top-18 final report: setup -161.8 ps SS, hold -11.8 ps SS, -32.7 ps FF | tile-10c, top-14e-pre, top-14f, top-14g, top-18 |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
