@@ -181,6 +181,26 @@ enables (-125.9 ps) are the EST-0027 case of top-14f again. Not yet
 tried: delay cells only where a net is short, or HB1xp67 alone, or hold
 repair with a setup margin.
 
+Flat timing of the hierarchy (``make -k -j2 flat-timing NUM_CORES=4`` on
+top-18's and tile-10c's final netlists and extractions, every tile copy)::
+
+    func  SS  setup -150.7 ps (TNS -8,228)   hold -110.1 ps (TNS -9,550)
+    func  FF  setup  +61.5 ps                hold  -79.6 ps (TNS -7,588)
+    shift SS  setup +202.2 ps                hold  -71.6 ps
+    shift FF  setup +517.5 ps                hold  -56.6 ps
+    out of the tiles: hold -65.0 ps SS, -53.4 ps FF (tile 15 into the
+    north stage); into the tiles: hold +85.8 ps SS, +29.2 ps FF
+
+The worst hold in every session is force_ready into the force queue's head
+registers, 78 to 98 ps worse than the flow's own report reads it (-32.7 ps
+at FF); the worst setup is the tile 0 result path through the delay cells
+above. Hold out of the tiles, met in top-14g's flat timing (+13.2 ps SS,
++4.6 ps FF), now misses. Each session failed its slack check, as it must.
+
+Vt and leakage (``make vt-report``): 15.5% SLVT and 57.5% RVT of the top's
+own cells, TT leakage 140.0 uW of its own (top-14f: 14.8%, 60.3%, 146.0
+uW); utilization beside the macros 0.121.
+
 ``runs/top-18-route.png`` is the final database's picture
 (``flow/tcl/save_picture.tcl``).
 

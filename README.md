@@ -25,7 +25,9 @@ placement that took the clock skew at global route from 189.2 to 79.5 ps and SS 
 its first detailed route, now run to round 8, left 577 violations (top-16: 1,602), and its ECO repair changed 2,594 cells
 (top-16: 7,496); its ECO route left 1,069 violations (top-14f: 3,825). Its final report reads hold -11.8 ps SS and
 -32.7 ps FF (top-14g: -26.0 and -25.3 ps) but SS setup -161.8 ps: the delay cells that its ECO repair put on long channel
-wires, which the repair saw without wire load, take 130 to 270 ps each at SS (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
+wires, which the repair saw without wire load, take 130 to 270 ps each at SS; its flat timing reads SS setup -150.7 ps,
+hold -110.1 ps SS and -79.6 ps FF (force_ready into the force queue's late head registers) and hold out of the tiles
+-65.0 ps (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
