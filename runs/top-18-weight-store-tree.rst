@@ -192,8 +192,10 @@ top-18's and tile-10c's final netlists and extractions, every tile copy)::
     north stage); into the tiles: hold +85.8 ps SS, +29.2 ps FF
 
 The worst hold in every session is force_ready into the force queue's head
-registers, 78 to 98 ps worse than the flow's own report reads it (-32.7 ps
-at FF); the worst setup is the tile 0 result path through the delay cells
+registers, 46.9 ps worse at FF than the flow's own report reads it (-32.7
+ps) and at least 98.3 ps worse at SS (the flow's worst SS hold is -11.8
+ps); why flat timing reads that port path so much worse was not read in
+this run. The worst setup is the tile 0 result path through the delay cells
 above. Hold out of the tiles, met in top-14g's flat timing (+13.2 ps SS,
 +4.6 ps FF), now misses. Each session failed its slack check, as it must.
 
