@@ -134,11 +134,11 @@ views-tile-placed: place-tile
 
 # Views of the routed tile with its extracted parasitics, one session a corner; the LEF comes from the slow one.
 views-tile: final-tile
-	$(call stage,$(TILE)/desc_tile_SS.lib,$(TILE)/6_final.odb $(TILE)/6_final_SS.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/desc_tile_SS.lib,$(TILE)/6_final.odb $(TILE)/6_final_SS.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
 	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_SS)
-	$(call stage,$(TILE)/desc_tile_TT.lib,$(TILE)/6_final.odb $(TILE)/6_final_TT.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/desc_tile_TT.lib,$(TILE)/6_final.odb $(TILE)/6_final_TT.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
 	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_TT)
-	$(call stage,$(TILE)/desc_tile_FF.lib,$(TILE)/6_final.odb $(TILE)/6_final_FF.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/desc_tile_FF.lib,$(TILE)/6_final.odb $(TILE)/6_final_FF.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
 	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/views.tcl,7_views_FF)
 
 # TOP
@@ -168,7 +168,7 @@ place-top: floorplan-top
 	  $(PICTURE) PICTURE_ODB=$(TOP)/3_2_detail_place.odb PICTURE=$(TOP)/shehnai_desc_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
 
 cts-top: place-top
-	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TILE_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
 
 route-top: cts-top
@@ -178,11 +178,11 @@ route-top: cts-top
 	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TILE_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 1 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_4_eco flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TOP)/5_4_eco.spef,$(TOP)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/5_6_eco.odb,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TILE_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  ECO_FROM=5_4_eco ECO_TO=5_6_eco ROUTE_ITERATIONS_FILE=flow/shehnai_desc/eco_route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" flow/eco_round.sh 2 flow/shehnai_desc/eco_rounds flow/accept_violations.sh $(TOP) shehnai_desc 5_6_eco flow/eco_route.sh,5_6_eco)
 
 final-top: route-top
@@ -195,11 +195,11 @@ final-top: route-top
 
 # Views of the routed top for integration, as for the tile.
 views-top: final-top
-	$(call stage,$(TOP)/shehnai_desc_SS.lib,$(TOP)/6_final.odb $(TOP)/6_final_SS.spef $(TILE)/desc_tile_SS.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/shehnai_desc_SS.lib,$(TOP)/6_final.odb $(TOP)/6_final_SS.spef $(TILE)/desc_tile_SS.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_SS)
-	$(call stage,$(TOP)/shehnai_desc_TT.lib,$(TOP)/6_final.odb $(TOP)/6_final_TT.spef $(TILE)/desc_tile_TT.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/shehnai_desc_TT.lib,$(TOP)/6_final.odb $(TOP)/6_final_TT.spef $(TILE)/desc_tile_TT.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_TT)
-	$(call stage,$(TOP)/shehnai_desc_FF.lib,$(TOP)/6_final.odb $(TOP)/6_final_FF.spef $(TILE)/desc_tile_FF.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/sdc/shehnai_desc_func.sdc,\
+	$(call stage,$(TOP)/shehnai_desc_FF.lib,$(TOP)/6_final.odb $(TOP)/6_final_FF.spef $(TILE)/desc_tile_FF.lib flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/shehnai_desc_func.sdc,\
 	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/views.tcl,7_views_FF)
 
 # HAND-OFF

@@ -242,6 +242,42 @@ set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 puts "flat: timed after [expr {[clock seconds] - $start}] s"
 
+# CLOCK MEANS
+# Mean clock arrival on clk, midway between early and late, over every register and over the top's
+# own and the tiles' apart. Here the SDC's port reference is the register nearest the mean over every
+# register, while sign-off, which times the top on the tiles' views, and the flow take the top's own;
+# the flow balances the tiles against those (top-18, before that balance: the tiles' mean 30.6 ps
+# before the top's, and force_ready's hold 47 to 98 ps worse here than in the flow).
+set clock_means {}
+if {$propagated} {
+  set sums [dict create all {0.0 0} top {0.0 0} tiles {0.0 0}]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      continue
+    }
+    set arrival [expr {($late + $early) / 2.0}]
+    set name [get_full_name $pin]
+    set part [expr {[lsearch -exact $copy_names [lindex [split $name /] 0]] >= 0 ? "tiles" : "top"}]
+    foreach key [list all $part] {
+      lassign [dict get $sums $key] total count
+      dict set sums $key [list [expr {$total + $arrival}] [expr {$count + 1}]]
+    }
+  }
+  foreach key {all top tiles} {
+    lassign [dict get $sums $key] total count
+    if {$count == 0} {
+      fail "clock means: no clocked register in $key"
+      continue
+    }
+    lappend clock_means [format "clock mean %s: %.1f ps over %d registers" $key [expr {$total / $count}] $count]
+  }
+  foreach line $clock_means {
+    puts "flat: $line"
+  }
+}
+
 # TILE BOUNDARY
 # Paths into a copy cross its input pins and paths out of it its output pins; the clock pin is no data boundary.
 set into {}
@@ -298,6 +334,9 @@ puts $stream "parasitics $top_spef $tile_spef"
 # session that mean includes the tiles' registers.
 foreach reference [array names ::clock_arrival::chosen] {
   puts $stream "port reference [join [split $reference ,] { at }]"
+}
+foreach line $clock_means {
+  puts $stream $line
 }
 puts $stream ""
 puts $stream [format "%-13s %-6s %10s %12s  %s" paths check "WNS (ps)" "TNS (ps)" "worst path"]

@@ -167,6 +167,9 @@ set hold_repair_by_mode 1
 # database after its ECO repair, 3,883 of the 6,106 hold buffers drove another hold buffer (chains of
 # BUFx2, about 20 ps each at FF).
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The ECO round frees none of them (no eco_hold_delay_cells): its repair sees no wire on the nets that
+# it makes (EST-0027), and in top-18's round HB4xp67 cells on channel wires drove 16.1 fF with 269.8 ps
+# at SS, the worst setup paths of its final database.
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at

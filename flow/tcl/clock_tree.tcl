@@ -63,7 +63,7 @@ unset_case_analysis $test_controls
 # HOLD REPAIR
 # In both test control states, or with them free, as the level's settings ask (flow/tcl/hold_repair.tcl).
 source flow/tcl/hold_repair.tcl
-repair_hold_modes $hold_margin
+repair_hold_modes $hold_margin [expr {[info exists hold_delay_cells] ? $hold_delay_cells : {}}]
 
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,9 @@ global_route -start_incremental -congestion_iterations $eco_route_rounds
 # stay those of the extraction; a net that the balance splits keeps none until it is routed again.
 if {[info exists eco_port_clock_balance] && $eco_port_clock_balance} {
   source flow/tcl/port_balance.tcl
+  # The tiles first, against the top's own registers (port_balance.tcl): on top-18's final database,
+  # whose ECO round had no tile balance, the tiles' registers came 4 to 48 ps before the top's.
+  balance_tile_clocks $tile_clock_tolerance $tile_clock_rounds {}
   balance_port_registers eco_port_clock_delay $port_clock_tolerance $port_clock_rounds {} \
     [expr {[info exists port_clock_late_reach] ? $port_clock_late_reach : 0}]
 }
@@ -51,8 +54,11 @@ set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 unset_case_analysis $test_controls
 # The hold repair takes the settings' early derate on the hardened blocks (flow/tcl/hold_repair.tcl).
+# Here the repair sees no wire on the nets that it makes (EST-0027: the estimator has no source beside
+# the extraction), so the settings' eco_hold_delay_cells, if any, stand for hold_delay_cells: in
+# top-18's ECO round, HB4xp67 cells so placed on channel wires drove 16.1 fF with 269.8 ps at SS.
 source flow/tcl/hold_repair.tcl
-repair_hold_modes $hold_margin
+repair_hold_modes $hold_margin [expr {[info exists eco_hold_delay_cells] ? $eco_hold_delay_cells : {}}]
 
 # Unchanged cells stay where they are.
 set changed {}

@@ -58,7 +58,7 @@ if {$overflow} {
   repair_timing -setup -verbose
   unset_case_analysis $test_controls
   source flow/tcl/hold_repair.tcl
-  repair_hold_modes $hold_margin
+  repair_hold_modes $hold_margin [expr {[info exists hold_delay_cells] ? $hold_delay_cells : {}}]
 
   global_route -start_incremental
   detailed_placement

@@ -9,8 +9,8 @@
 # blocks for the repair, and the SDC's (sdc_early_derate) is put back afterwards: a block's timing view
 # holds one clock-to-output table, from its late path, and its clock pin as a lumped load, so its early
 # outputs read too late in the view (flow/shehnai_desc/settings.tcl).
-# Where the settings give hold_delay_cells, those cells (the kit's delay cells, which the platform's
-# *xp* pattern bars) are free for the repair only, and barred again afterwards.
+# The delay cells given (the settings' hold_delay_cells at the tree stage: the kit's delay cells, which
+# the platform's *xp* pattern bars) are free for the repair only, and barred again afterwards.
 
 proc hardened_blocks {} {
   set blocks {}
@@ -22,7 +22,7 @@ proc hardened_blocks {} {
   return $blocks
 }
 
-proc repair_hold_modes {margin} {
+proc repair_hold_modes {margin {delay_cell_names {}}} {
   set blocks {}
   if {[info exists ::macro_hold_derate]} {
     set blocks [hardened_blocks]
@@ -31,8 +31,8 @@ proc repair_hold_modes {margin} {
       puts "hold repair: early cell derate $::macro_hold_derate on [llength $blocks] blocks"
     }
   }
-  if {[info exists ::hold_delay_cells]} {
-    set delay_cells [get_lib_cells $::hold_delay_cells]
+  if {[llength $delay_cell_names]} {
+    set delay_cells [get_lib_cells $delay_cell_names]
     unset_dont_use $delay_cells
     puts "hold repair: [llength $delay_cells] delay cells free"
   }
@@ -50,7 +50,7 @@ proc repair_hold_modes {margin} {
   if {[llength $blocks]} {
     set_timing_derate -early -cell_delay $::sdc_early_derate $blocks
   }
-  if {[info exists ::hold_delay_cells]} {
+  if {[llength $delay_cell_names]} {
     set_dont_use $delay_cells
   }
 }

@@ -14,8 +14,46 @@
 # the SDC's derates of 0.95 and 1.05 put at the late arrival divided by 1.05, so offsets here read 5%
 # above sign-off's, and the mean here 5% above its mean.
 
-# Mean late arrival of the top's own registers on clk, in ps.
-proc register_mean {} {
+# Mean late arrival of the registers on clk, in ps. Sign-off times the top on the tiles' timing views,
+# so its mean, which the port budgets and its port-register check count from, is that of the top's own
+# registers (the default here). Flat timing (tools/flat_timing.tcl) reads the tiles' registers too, and
+# there they are most of the mean: on top-18's flat netlist at SS the tiles' 122,896 registers came
+# 30.6 ps before the top's 8,429, so flat timing's port reference lay 28.6 ps early and force_ready's
+# hold read 47 to 98 ps worse there than in the flow. With with_tiles, each hardened tile adds its
+# registers as its clock summary states them (count, and mean arrival after its clock pin; written by
+# the tile's views stage, flow/tcl/clock_summary.tcl); the tile clock balance below brings the two
+# means together.
+proc tile_clock_summary {} {
+  global tile_summary
+  if {[info exists tile_summary]} {
+    return $tile_summary
+  }
+  set file $::env(TILE_VIEWS)/desc_tile_clock_SS.txt
+  if {![file readable $file]} {
+    error "register mean: the tile's clock summary $file is missing"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {registers (\d+)} $text -> count] || ![regexp {mean_arrival_ps ([-0-9.eE]+)} $text -> mean]} {
+    error "register mean: $file states no register count and mean arrival"
+  }
+  set tile_summary [list $count $mean]
+  return $tile_summary
+}
+
+# Clock pins (sta) of the hardened tiles.
+proc tile_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "desc_tile"} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  return $pins
+}
+
+proc register_mean {{with_tiles 0}} {
   set total 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
@@ -25,7 +63,89 @@ proc register_mean {} {
       incr count
     }
   }
+  set tile_pins [expr {$with_tiles ? [tile_clock_pins] : {}}]
+  if {[llength $tile_pins]} {
+    lassign [tile_clock_summary] tile_count tile_mean
+    foreach pin $tile_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "register mean: [get_full_name $pin] has no clock arrival"
+      }
+      set total [expr {$total + $tile_count * ($arrival + $tile_mean)}]
+      incr count $tile_count
+    }
+  }
   return [expr {$total / $count}]
+}
+
+# Parasitics after a balance step: the estimate_parasitics option ("-placement"), or an empty word
+# where the parasitics come from an extraction, and the new clock nets keep none until they are
+# routed. (Estimating the new nets alone, est::estimate_parasitic_net under a placement source, ended
+# OpenROAD 26Q2 with signal 11 in computeAverageCutResistance on the tile's routed database.)
+proc refresh_balance_parasitics {estimate} {
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+}
+
+# TILE CLOCK BALANCE
+# A tile's registers see the clock at its pin plus the mean arrival that its clock summary states. A
+# tile whose registers come early against the mean of the top's own registers gets buffers
+# (clock_delay_buffer) ahead of its clock pin, beside the pin, round by round until it lies within the
+# tolerance (ps). Paths between the top and the tiles then see no skew from the tiles' insertion, and
+# the mean over every register comes within the tolerance of the top's own. The cell and net
+# are made in odb, since insert_buffer on a single load crashed in this OpenROAD.
+set delay_count 0
+proc delay_clock_pin {pin} {
+  global clock_delay_buffer delay_count
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  set name "clock_delay_$delay_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    incr delay_count
+    set name "clock_delay_$delay_count"
+  }
+  incr delay_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set clock_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_tile_clocks {tolerance rounds estimate} {
+  set tile_pins [tile_clock_pins]
+  lassign [tile_clock_summary] tile_count tile_mean
+  for {set round 0} {$round < $rounds} {incr round} {
+    set mean [register_mean]
+    set added 0
+    foreach pin $tile_pins {
+      set arrival [expr {[get_property $pin arrival_max_rise] + $tile_mean}]
+      if {$mean - $arrival > $tolerance} {
+        delay_clock_pin $pin
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+    puts "clock balance: round $round, $added tile clock pins delayed"
+    refresh_balance_parasitics $estimate
+  }
+  set mean [register_mean]
+  puts [format "clock balance: mean %.1f ps at SS over the top's registers, %.1f ps over all (tile mean arrival %.1f ps after its pin)" \
+    $mean [register_mean 1] $tile_mean]
+  foreach pin $tile_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "clock balance: %s %.1f ps at the pin, registers %+.1f ps from the top's mean" \
+      [get_full_name $pin] $arrival [expr {$arrival + $tile_mean - $mean}]]
+  }
 }
 
 # Clock pins of the registers on a path from an input (other than scan_en and test_mode) or to an output.
@@ -221,8 +341,8 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       set empty $input
     }
   }
-  if {$estimate ne "" && [llength $chains]} {
-    estimate_parasitics $estimate
+  if {[llength $chains]} {
+    refresh_balance_parasitics $estimate
   }
   # Cut each chain back by the stages that it overshoots the mean by.
   foreach entry $chains {
@@ -251,14 +371,14 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
     puts [format "clock balance: %d late port registers on %s (%+.1f ps) hung on %s through %d delay buffers" \
       [llength $pins] $old_net [expr {$old_arrival - $mean}] $tap_name [llength $chain]]
   }
-  if {$estimate ne "" && [llength $chains]} {
-    estimate_parasitics $estimate
+  if {[llength $chains]} {
+    refresh_balance_parasitics $estimate
   }
 }
 
 # Rounds of delay buffers on the leaf nets of port registers that come more than tolerance (ps)
-# before the mean, after the late groups are hung on tile clock pins where reach (um) is above 0. estimate is the estimate_parasitics option after each round ("-placement"), or
-# empty where the parasitics come from an extraction and new nets go unestimated.
+# before the mean, after the late groups are hung on tile clock pins where reach (um) is above 0.
+# estimate is as for refresh_balance_parasitics.
 proc balance_port_registers {prefix tolerance rounds estimate {reach 0}} {
   if {$reach > 0} {
     hang_late_port_registers $prefix $tolerance $reach $estimate
@@ -285,9 +405,7 @@ proc balance_port_registers {prefix tolerance rounds estimate {reach 0}} {
       incr moved [llength $pins]
     }
     puts "clock balance: round $round, $moved early port registers on [dict size $early] leaf nets delayed"
-    if {$estimate ne ""} {
-      estimate_parasitics $estimate
-    }
+    refresh_balance_parasitics $estimate
   }
   set mean [register_mean]
   set low 0.0

@@ -11,6 +11,11 @@ read_sdc flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final_$corner.spef
 
+# CLOCK SUMMARY
+# Register count and mean clock arrival, for the top's register mean (flow/tcl/clock_summary.tcl).
+source flow/tcl/clock_summary.tcl
+write_clock_summary $build/${level}_clock_$corner.txt
+
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
