@@ -173,8 +173,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at
-# their east corners), whose net runs about 200 ps ahead of the top's registers.
-set port_clock_late_reach 150
+# their east corners), whose net runs about 200 ps ahead of the top's registers. The force queue's head
+# registers above the force pins came 40 to 78 ps late in top-18 (their leaf buffers' parent net runs
+# from the hub down to them) and lie 221 to 234 um from the nearest tile clock pin, so the reach is 250.
+set port_clock_late_reach 250
 
 # ROUTING
 # M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.

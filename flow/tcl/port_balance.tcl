@@ -323,7 +323,7 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       $iterm disconnect
       $iterm connect $driver_net
     }
-    lappend chains [list $chain $pins [$net getName] $group_arrival [get_full_name $tap_pin]]
+    lappend chains [list $chain $pins [$net getName] $group_arrival [get_full_name $tap_pin] [list $tx $ty $cx $cy]]
     # A leaf buffer left without loads goes, and so on up the branch.
     set empty $net
     while {[llength [$empty getITerms]] == 1 && [llength [$empty getBTerms]] == 0} {
@@ -345,8 +345,9 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
     refresh_balance_parasitics $estimate
   }
   # Cut each chain back by the stages that it overshoots the mean by.
+  set hung {}
   foreach entry $chains {
-    lassign $entry chain pins old_net old_arrival tap_name
+    lassign $entry chain pins old_net old_arrival tap_name ends
     set arrival [chain_arrival $pins]
     set first [get_property [get_pins [[lindex $chain 0] getName]/Y] arrival_max_rise]
     set last [get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise]
@@ -367,12 +368,27 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
         odb::dbNet_destroy $out
       }
       set chain $keep
+      # The stages left are spread again from the pin to the group: cut from its end alone, the chain
+      # left its last stage driving the rest of the way (force queue head registers on top-16's
+      # placement, 230 um from the pin: +58 ps after the cut of a chain aimed at the mean).
+      lassign $ends tx ty cx cy
+      set stages [llength $chain]
+      for {set i 0} {$i < $stages} {incr i} {
+        set fraction [expr {($i + 0.5) / $stages}]
+        [lindex $chain $i] setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
+      }
     }
     puts [format "clock balance: %d late port registers on %s (%+.1f ps) hung on %s through %d delay buffers" \
       [llength $pins] $old_net [expr {$old_arrival - $mean}] $tap_name [llength $chain]]
+    lappend hung [list $pins $old_net]
   }
   if {[llength $chains]} {
     refresh_balance_parasitics $estimate
+    set mean [register_mean]
+    foreach entry $hung {
+      lassign $entry pins old_net
+      puts [format "clock balance: the registers from %s now %+.1f ps from the mean" $old_net [expr {[chain_arrival $pins] - $mean}]]
+    }
   }
 }
 
