@@ -246,7 +246,7 @@ puts "flat: timed after [expr {[clock seconds] - $start}] s"
 # Mean clock arrival on clk, midway between early and late, over every register and over the top's
 # own and the tiles' apart. Here the SDC's port reference is the register nearest the mean over every
 # register, while sign-off, which times the top on the tiles' views, and the flow take the top's own;
-# the flow balances the tiles against those (top-18, before that balance: the tiles' mean 30.6 ps
+# the flow balances the tiles against those (top-18, before that balance: the tiles' mean 65.4 ps
 # before the top's, and force_ready's hold 47 to 98 ps worse here than in the flow).
 set clock_means {}
 if {$propagated} {

@@ -170,13 +170,21 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # The ECO round frees none of them (no eco_hold_delay_cells): its repair sees no wire on the nets that
 # it makes (EST-0027), and in top-18's round HB4xp67 cells on channel wires drove 16.1 fF with 269.8 ps
 # at SS, the worst setup paths of its final database.
+# Data pins that the ECO round's hold repair leaves get delay cells of their own beside the register,
+# HB1xp67 or, where its setup cost is too high, BUFx2 in RVT or SLVT (flow/tcl/hold_repair.tcl): short
+# nets, which the missing wire estimate cannot mislead.
+set eco_hold_mend_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at
 # their east corners), whose net runs about 200 ps ahead of the top's registers. The force queue's head
-# registers above the force pins came 40 to 78 ps late in top-18 (their leaf buffers' parent net runs
-# from the hub down to them) and lie 221 to 234 um from the nearest tile clock pin, so the reach is 250.
-set port_clock_late_reach 250
+# registers, 40 to 78 ps late in top-18, lie in the channel between tiles 1 and 2, whose clock pins
+# stand at their far corners: at a reach of 250 um (top-20b and top-20c on top-16's placement) their
+# chains from tile 1's pin crossed tile 1, where no horizontal layer is free (1,094 congested places at
+# global route against top-18's 671), and force_ready's hold into them read -72.2 ps at FF there
+# (top-18: -39.6 ps). The reach stays 150 um; the ECO round mends those registers' hold instead
+# (eco_hold_mend_cells).
+set port_clock_late_reach 150
 
 # ROUTING
 # M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.

@@ -3,8 +3,8 @@
 # therefore writes the count of the level's registers on clk and their mean late arrival from its clock
 # pin, in ps at the session's corner, with which the top balances its tiles' clock pins against its own
 # registers (balance_tile_clocks in port_balance.tcl) and states the mean over every register, which
-# flat timing reads (on top-18's flat netlist at SS: 122,896 tile registers against 8,429 of the top's
-# own, and a mean 28.6 ps before the top's).
+# flat timing reads (top-18 at SS: 122,896 tile registers at 684.7 ps against 8,429 of the top's own at
+# 750.1 ps, midway between early and late).
 proc write_clock_summary {file} {
   set total 0.0
   set count 0

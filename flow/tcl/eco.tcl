@@ -59,6 +59,11 @@ unset_case_analysis $test_controls
 # top-18's ECO round, HB4xp67 cells so placed on channel wires drove 16.1 fF with 269.8 ps at SS.
 source flow/tcl/hold_repair.tcl
 repair_hold_modes $hold_margin [expr {[info exists eco_hold_delay_cells] ? $eco_hold_delay_cells : {}}]
+# Endpoints that the repair left get delay cells of their own where their setup slack allows, if the
+# settings name cells for it (eco_hold_mend_cells; flow/tcl/hold_repair.tcl).
+if {[info exists eco_hold_mend_cells]} {
+  mend_hold_endpoints $eco_hold_mend_cells $hold_margin $route_setup_margin 6
+}
 
 # Unchanged cells stay where they are.
 set changed {}

@@ -17,9 +17,10 @@
 # Mean late arrival of the registers on clk, in ps. Sign-off times the top on the tiles' timing views,
 # so its mean, which the port budgets and its port-register check count from, is that of the top's own
 # registers (the default here). Flat timing (tools/flat_timing.tcl) reads the tiles' registers too, and
-# there they are most of the mean: on top-18's flat netlist at SS the tiles' 122,896 registers came
-# 30.6 ps before the top's 8,429, so flat timing's port reference lay 28.6 ps early and force_ready's
-# hold read 47 to 98 ps worse there than in the flow. With with_tiles, each hardened tile adds its
+# there they are most of the mean: in top-18's flat timing at SS (its clock means) the tiles' 122,896
+# registers came at 684.7 ps and the top's 8,429 at 750.1 ps, midway between early and late, so flat
+# timing's port reference was a tile register (u_tile12) and force_ready's hold read 47 to 98 ps worse
+# there than in the flow. With with_tiles, each hardened tile adds its
 # registers as its clock summary states them (count, and mean arrival after its clock pin; written by
 # the tile's views stage, flow/tcl/clock_summary.tcl); the tile clock balance below brings the two
 # means together.
