@@ -323,3 +323,33 @@ Change called for by the top's global route
        sign-off's equivalence and rtl checks on top-14b's tree database (6
        of 6 each); global route of top-14b (83 of overflow left at that
        crossing).
+
+Findings of the top's timing runs
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR25
+     - serious
+     - The tree stage balanced each tile's clock pin with the Liberty's
+       latest insertion against the top's registers, and no later stage
+       balanced it again. After routing and the ECO round, top-18's tiles'
+       registers came 65.4 ps before the top's (flat timing's clock means
+       at SS, midway between early and late). Paths between the top and
+       the tiles carried that skew, and flat timing, whose port reference
+       is the register nearest the mean over every register (a tile
+       register), read force_ready's hold 47 to 98 ps worse than the flow.
+     - The tile's views stage writes its register count and mean clock
+       arrival (``flow/tcl/clock_summary.tcl``); the tree stage and every
+       ECO round delay early tiles' clock pins against the top's own
+       registers with that mean (``balance_tile_clocks``). Flat timing
+       states the clock means.
+     - ECO round of top-19 (tiles -7.9 to +14.5 ps from the top's mean
+       after it); flat timing of top-19 (runs/top-19-tile-clock-balance.rst).

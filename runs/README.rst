@@ -508,3 +508,36 @@ stage that the run did not reach.
      - 48,890
      - 7,726.5 (cells)
      - `top-18-weight-store-tree.rst`
+   * - top-19
+     - shehnai_desc
+     - ECO round on top-18's first route with the tiles' clock pins balanced again (tiles -7.9 to +14.5 ps from the top's mean after it); its route's first attempt stopped in round 2 with DRT-1231
+     - -6.4 (ECO round's own view, before its route)
+     - 
+     - -31.6 (ECO round's view, test controls at 0)
+     - 
+     - 
+     - 
+     - 
+     - `top-19-tile-clock-balance.rst`
+   * - top-20b
+     - shehnai_desc
+     - global route (top-16's placement, tile balance on the tiles' mean, late groups at 250 um)
+     - -84.7 (global route)
+     - -4,215
+     - -78.5 (SS), -63.7 (FF)
+     - 1,094 congested places
+     - 
+     - 46,602
+     - 7,515.6 (cells)
+     - `top-19-tile-clock-balance.rst`
+   * - top-20c
+     - shehnai_desc
+     - global route (top-20b with BUFx4 chain stages)
+     - -78.4 (global route)
+     - -2,989
+     - -47.8 (SS), -72.2 (FF)
+     - 1,094 congested places
+     - 
+     - 46,592
+     - 7,517.1 (cells)
+     - `top-19-tile-clock-balance.rst`

@@ -1,0 +1,154 @@
+=====================================================================
+top-19 to top-21: the tiles' clock balance, and hold mended at the pin
+=====================================================================
+
+Runs of the top (``shehnai_desc``) on tile-10c's views, each in a worktree of
+its own with the stages' commands run directly at a fixed thread count (8
+threads for ECO rounds and routes, 4 for tree stages and global routes).
+Figures are the flow's own reports and logs unless a line says otherwise.
+
+Two means
+=========
+
+Flat timing of top-18 (``tools/flat_timing.tcl`` at commit 5ee4fc9, func, SS,
+top-18's and tile-10c's final netlists and extractions), which now states the
+mean clock arrival at the registers on ``clk``, midway between early and late::
+
+    clock mean all:   688.9 ps over 131,325 registers
+    clock mean top:   750.1 ps over   8,429 registers
+    clock mean tiles: 684.7 ps over 122,896 registers
+    port reference clk at u_tile12/pair/back_result[12]$_DFFE_PP_/CLK
+
+The SDC's port budgets count from the register nearest the mean clock
+arrival (``at_mean_arrival``). Flat timing reads every register inside the
+tiles, which are most of that mean, so its port reference is a tile register.
+The flow (OpenROAD with the tiles' timing views) measures the top's own
+registers, and so, by its own note, does sign-off's slack check: it times
+the top on the tiles' Liberty views (top-14f: "timed by the project's Liberty
+views as given, not flat: desc_tile"), where the tiles' inner registers
+cannot enter the mean. On top-18 the tiles' registers came
+65.4 ps before the top's, a skew the flow did not see: its tree stage had
+balanced each tile's clock pin with the Liberty's latest insertion (293.3 ps)
+to within 10 ps of the top's mean, and its ECO round balanced only the port
+registers. This is why flat timing read force_ready's hold into the force
+queue's head registers 47 to 98 ps worse than the flow's own report
+(runs/top-18-weight-store-tree.rst).
+
+Changes (commit 5ee4fc9): the tile's views stage writes a clock summary with
+its register count and mean late arrival after its clock pin
+(``flow/tcl/clock_summary.tcl``; tile-10c at SS: 7,681 registers, 289.9 ps,
+against a Liberty insertion of 249.4 ps earliest and 293.3 ps latest). The
+tree stage balances each tile's pin with that mean, and the ECO round
+balances the tiles' pins again on the routed extraction before the port
+registers (``balance_tile_clocks`` in ``flow/tcl/port_balance.tcl``), both
+against the top's own registers, as sign-off measures them.
+
+top-19: top-18's first route, ECO round with the tile balance
+=============================================================
+
+Worktree at commit 3f9721d (the first form of 5ee4fc9: the same balances,
+with the port balance's mean taken over every register; after the tile
+balance that mean lay 1.1 ps above the top's own, 793.4 against 792.3 ps).
+Input: top-18's ``5_2_detail_route.odb`` and its extraction. The ECO repair
+frees no delay cells (top-18's HB4xp67 on channel wires, above), so hold
+repair uses the platform's buffers.
+
+The round's first attempt stopped after its repairs with STA-0341
+("incomplete command at end of file"): its script file had been changed on
+disk while the session was still reading it. The second attempt ran from the
+start on the same inputs and gave the same balance and repair figures.
+
+ECO round (``logs/5_4_eco.log``):
+
+- Tile clock balance: 15, 5 and 1 tile clock pins delayed in three rounds
+  (BUFx2 beside each pin); afterwards the tiles' registers lie -7.9 to +14.5
+  ps from the top's mean of 792.3 ps at SS (late arrivals).
+- Port register balance: 578 port registers from -19.7 to +77.2 ps of the
+  mean, 237 outside 20 ps after five rounds of delay buffers on early leaf
+  nets (265, 95, 8, 8 and 8 registers); the late ones are the force queue's
+  head registers (+75 to +77 ps), 221 to 234 um from the nearest tile clock
+  pin, beyond the 150 um reach.
+- repair_design: 885 buffers, 142 resized, for 1,093 slew and 4 capacitance
+  violations (as top-18).
+- Setup, test controls at 0: from -115.0 ps (388 endpoints) to -6.4 ps (2
+  endpoints, the force queue's write pointer; as top-18).
+- Hold, test controls at 0: from -75.1 ps (740 endpoints, TNS -12.7 ns) to
+  -31.6 ps (TNS -1.54 ns) with 11 buffers, stopped (RSZ-0064) on
+  ``u_channel_north.group_data[3]`` (tile 15's results into the north stage);
+  at 1: 163 endpoints, -24.2 ps left on the force queue's head registers.
+- 3,784 new or changed cells, 2,894 nets stripped for the route.
+
+Without delay cells the hold repair stopped after 11 buffers, with more hold
+TNS left than top-18's round (-1.21 ns). That is what the second round below
+is for.
+
+The route of the stripped nets (``flow/eco_route.sh``, 8 threads) went
+32,702 and 4,411 violations in its rounds 0 and 1 (top-18: 31,514 and
+3,963) and stopped in round 2, 1 h 45 min in, with DRT-1231 on
+``u_bcast.res_sel[2]$_SDFF_PN0_/D``, a pin whose nets the round had not
+touched. The stage's second attempt strips that pin's nets too, runs the
+repair again (the same 3,784 cells; 2,898 nets stripped) and routes again.
+
+ECO trial: the estimator's own incremental route
+================================================
+
+To give the repair's new nets wire estimates (EST-0027), a copy of the ECO
+round (worktree at 8450b1c with its own change, not committed) ended the
+round's own incremental global route after the balance and ran the repairs
+with the estimator's detailed-routing source, under which each repair command
+routes the nets it changes globally. repair_design stopped at once with
+RSZ-0074 ("Failed to build tree from global routes for pin _50139_/Y and net
+_23369_ ... found route to 1 pins, expected 10"). Estimating the balance's new
+nets alone (``est::estimate_parasitic_net`` under a placement source) ended
+OpenROAD with signal 11 in ``computeAverageCutResistance`` on tile-10c's
+routed database. Neither is in the flow.
+
+top-20, top-20b, top-20c: tree stage with the tile balance, late groups at 250 um
+==================================================================================
+
+Tree stage and global route from top-16's placement (as top-18), with the
+tile balance on the tiles' mean register arrival and the late-group reach at
+250 um, so that the force queue's head registers would be hung on a tile
+clock pin through a chain of delay buffers.
+
+- top-20 (commit 3f9721d with the reach at 250 um): the chains from tile 1's
+  pin, cut back from their end, left the head registers +58.2 ps late at SS
+  (the last stage drove the rest of the way). Stopped after the tree stage.
+- top-20b (commit f8cca8d: a cut chain's stages are spread again): the head
+  registers +42.4 to +48.6 ps late, as before the chains (+45.8 to +47.5).
+- top-20c (top-20b with BUFx4 stages): +23.3 to +27.6 ps at SS, but at FF
+  they lie 115 ps after the port reference register.
+
+::
+
+                          top-20b             top-20c             top-18
+    tree stage SS hold    -52.1 ps            -13.3 ps            -0.8 ps
+    tree stage FF hold    -42.4 ps            -43.1 ps            -18.0 ps
+    global route SS setup -84.7 (TNS -4,215)  -78.4 (TNS -2,989)  -76.6 (TNS -7,202)
+    global route SS hold  -78.5 ps            -47.8 ps            -25.1 ps
+    global route FF hold  -63.7 ps            -72.2 ps            -39.6 ps
+    congested places      1,094               1,094               671
+
+The worst hold at every corner is force_ready into the head registers. The
+head registers lie in the channel between tiles 1 and 2, whose clock pins
+stand at their far corners, so each chain crossed tile 1, where no horizontal
+layer is free: 423 more congested places than top-18, about 400 of them in a
+band at y = 50 to 75 um, x = 125 to 250 um. The reach went back to 150 um
+(commit 374a25d), keeping the respaced cut and the report of each group's
+arrival after the balance.
+
+Hold mended at the register
+===========================
+
+force_ready's setup paths into the force queue's pointers miss at SS (-36.8
+ps on top-18's final database), so force_ready itself cannot be delayed;
+the head registers' own setup slack was +73.9 ps there. The ECO round now
+ends its hold repair with ``mend_hold_endpoints`` (``flow/tcl/hold_repair.tcl``,
+commit 374a25d): each register data pin still below the hold margin gets
+delay cells of its own beside the register, HB1xp67 first, then BUFx2 (RVT,
+then SLVT) where a cell's setup cost would take the pin's setup slack below
+the route margin, at most six each. Tried on top-18's final database and
+extraction (test controls at 0): 117 data pins below 5 ps, 112 given 136
+cells (94 HB1xp67, 4 BUFx2 RVT, 38 BUFx2 SLVT) in 45 s, 21 left below 5 ps;
+the worst hold at FF went from -32.7 to -12.9 ps (``head_data[12]``), all in
+the flow's view, whose new nets carry no wire.

@@ -148,6 +148,24 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   at SS from 702.6 to 797.8 ps (44 delay buffers). The kit's delay cells (HB1xp67 to HB4xp67, RVT) are free for
   hold repair (`hold_delay_cells`): the tree stage put 1,287 to 1,487 of them in where top-16 had 2,237 BUFx2
   (runs/top-18-weight-store-tree.rst).
+- The tiles' clock pins were balanced only at the tree stage, with the Liberty's latest insertion: on top-18's
+  final database flat timing put the tiles' registers 65.4 ps before the top's (midway at SS), and since flat
+  timing's port reference is the register nearest the mean over every register, a tile register there, it read
+  force_ready's hold 47 to 98 ps worse than the flow. Sign-off times the top on the tiles' views, so its mean is
+  the top's own registers, as the flow's is. Each tile's views stage now writes its register count and mean clock
+  arrival, and the tree stage and every ECO round delay early tiles' pins against the top's registers with it
+  (top-19: tiles -7.9 to +14.5 ps from the mean after its ECO round; DR25, runs/top-19-tile-clock-balance.rst).
+- The ECO round's repair sees no wire on the nets that it makes (EST-0027). Two ways to give it estimates failed
+  and are not in the flow: the estimator's detailed-routing source under its own incremental route stopped
+  repair_design with RSZ-0074, and estimating the new nets alone ended OpenROAD with signal 11. The ECO hold repair
+  therefore frees no delay cells (top-18's HB4xp67 on channel wires took up to 270 ps at SS), and it stopped after
+  11 buffers in top-19 (-31.6 ps, RSZ-0064); data pins that it leaves now get delay cells of their own beside the
+  register where their setup slack allows (tried on top-18's final database: the worst hold at FF from -32.7 to
+  -12.9 ps in the flow's view). top-21 runs that as a second ECO round on top-19's route.
+- The force queue's head registers, in the channel between tiles 1 and 2, are clocked 40 to 78 ps after the mean
+  (top-18, late arrivals at SS; sign-off allows 44.4 ps midway between early and late). Hanging them on tile 1's clock pin (reach 250 um, top-20b and top-20c) sent the
+  chains across tile 1, where no horizontal layer is free (1,094 congested places at global route against 671),
+  and made force_ready's hold at FF worse (-72.2 ps); the reach stays 150 um, and their port skew stays open.
 - Two nets cross a tile where no horizontal layer is free (a scan link across tile 7 and a net across tile 2,
   between wire buffers of the placement's repair in the channels either side); they hold 416 of top-16's 657
   congested places at global route, and the detailed router takes them round the tiles.
