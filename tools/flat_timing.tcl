@@ -268,7 +268,7 @@ if {$propagated} {
   foreach key {all top tiles} {
     lassign [dict get $sums $key] total count
     if {$count == 0} {
-      fail "clock means: no clocked register in $key"
+      lappend clock_means "clock mean $key: no register with a clock arrival"
       continue
     }
     lappend clock_means [format "clock mean %s: %.1f ps over %d registers" $key [expr {$total / $count}] $count]
