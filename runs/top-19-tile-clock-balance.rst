@@ -34,6 +34,23 @@ registers. This is why flat timing read force_ready's hold into the force
 queue's head registers 47 to 98 ps worse than the flow's own report
 (runs/top-18-weight-store-tree.rst).
 
+Sign-off's own run on top-18 (``signoff run --only slack,clocks,electrical
+-j 2``, worktree at a8272f1, 57 minutes) confirms it: its port-register mean
+at SS is 750.2 ps, the top's registers' (flat timing: 750.1 ps). Its figures
+on top-18::
+
+    slack       func SS setup -161.9 ps (u_tile0 into the southwest stage;
+                177 of 21,210 endpoints), output setup -12.3 ps (force_valid),
+                hold -35.6 ps SS, -41.7 ps TT, -48.2 ps FF (force_ready into
+                the force queue's head registers; 86 endpoints at FF),
+                setup -18.4 ps TT (nbr_data[43]); shift the same holds
+    clocks      port skew 76.6 ps at SS against 44.4 ps (head_data[19] at
+                826.8 ps, mean 750.2 ps), 66.9 ps TT, 61.0 ps FF; 71 of 576
+                port registers over; clock-pin slew 76.1 ps at TT against 60
+                ps (scan_link[4])
+    electrical  495 pins over the 320 ps slew limit at SS (worst 570.3 ps),
+                32 at TT, 20 at FF
+
 Changes (commit 5ee4fc9): the tile's views stage writes a clock summary with
 its register count and mean late arrival after its clock pin
 (``flow/tcl/clock_summary.tcl``; tile-10c at SS: 7,681 registers, 289.9 ps,
