@@ -510,14 +510,14 @@ stage that the run did not reach.
      - `top-18-weight-store-tree.rst`
    * - top-19
      - shehnai_desc
-     - ECO round on top-18's first route with the tiles' clock pins balanced again (tiles -7.9 to +14.5 ps from the top's mean after it); its route's first attempt stopped in round 2 with DRT-1231
-     - -6.4 (ECO round's own view, before its route)
+     - final after one ECO round on top-18's first route, with the tiles' clock pins balanced again (tiles -7.9 to +14.5 ps from the top's mean after it)
+     - -92.4 (final, extracted)
+     - -6,370
+     - +11.4 (SS), -28.1 (FF)
      - 
-     - -31.6 (ECO round's view, test controls at 0)
-     - 
-     - 
-     - 
-     - 
+     - 1,263 router violations after the ECO route
+     - 50,081
+     - 7,773.2 (cells)
      - `top-19-tile-clock-balance.rst`
    * - top-20b
      - shehnai_desc

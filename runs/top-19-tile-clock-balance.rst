@@ -104,7 +104,27 @@ The route of the stripped nets (``flow/eco_route.sh``, 8 threads) went
 3,963) and stopped in round 2, 1 h 45 min in, with DRT-1231 on
 ``u_bcast.res_sel[2]$_SDFF_PN0_/D``, a pin whose nets the round had not
 touched. The stage's second attempt strips that pin's nets too, runs the
-repair again (the same 3,784 cells; 2,898 nets stripped) and routes again.
+repair again (the same 3,784 cells; 2,898 nets stripped) and routes again:
+rounds 0 to 6 went 32,729, 4,426, 3,571, 1,791, 1,392, 1,309 and 1,263
+violations (2 h 45 min beside other runs; top-18: 1,069 after its ECO route).
+Of the 1,263, 816 are shorts, 187 end-of-line keep-outs and 129 metal
+spacing. Every port's pin is reached.
+
+Final stage (``6_1_final``), the flow's own report on the extraction of each
+corner (top-18 in brackets)::
+
+    SS  setup -92.4 ps (TNS -6,369.8)   hold +11.4 ps           (-161.8, -10,038.2; -11.8)
+    FF  setup +98.8 ps                  hold -28.1 ps (TNS -68.3) (+12.5; -32.7, -321.7)
+    50,081 cells of its own (48,890), 7,773.2 um2
+
+The tile results' paths through top-18's HB4xp67 cells are gone from the
+worst setup list; the worst are now the weight store's write enables
+(``access_lane[7]`` into ``weight[135][11]``, -92.4 ps; top-18: -125.9 ps),
+then nbr_data into the neighbor queue's head registers (-67.7 ps). Hold at SS
+is met. The worst holds at FF are a weight register into the register port's
+accumulated write data (-28.1 ps), a weight register into the broadcast
+registers (-17.9 ps) and force_ready into the force queue's head registers
+(-6.1 ps; top-18: -32.7 ps).
 
 ECO trial: the estimator's own incremental route
 ================================================

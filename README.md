@@ -27,7 +27,11 @@ its first detailed route, now run to round 8, left 577 violations (top-16: 1,602
 -32.7 ps FF (top-14g: -26.0 and -25.3 ps) but SS setup -161.8 ps: the delay cells that its ECO repair put on long channel
 wires, which the repair saw without wire load, take 130 to 270 ps each at SS; its flat timing reads SS setup -150.7 ps,
 hold -110.1 ps SS and -79.6 ps FF (force_ready into the force queue's late head registers) and hold out of the tiles
--65.0 ps (runs/top-18-weight-store-tree.rst). **RTL freeze is declared at commit c141046.**
+-65.0 ps (runs/top-18-weight-store-tree.rst). The ECO round now balances the tiles' clock pins again against the
+top's registers, with each tile's mean register arrival, and frees no delay cells for its hold repair: on top-18's
+first route (top-19) the final report reads SS setup -92.4 ps (the weight store's write enables), hold +11.4 ps SS and
+-28.1 ps FF, with 1,263 router violations left (runs/top-19-tile-clock-balance.rst). **RTL freeze is declared at
+commit c141046.**
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ hold -110.1 ps SS and -79.6 ps FF (force_ready into the force queue's late head 
 |---|---|---|---|
 | clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty; placed trial target WNS >= -44 ps | tile placed WNS -9.1 ps, TNS -33.5 ps | tile-8, 27b2008 |
 | | | top placed func WNS +16.4 ps, TNS 0 | top-10 |
-| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS; flat timing of top-14g (top-14f with its clk port routed): setup -169.2 ps SS, hold -26.5 ps SS, -37.6 ps FF; top-18 final report: setup -161.8 ps SS, hold -11.8 ps SS, -32.7 ps FF | tile-10c, top-14e-pre, top-14f, top-14g, top-18 |
+| routed clock | sign-off slack not negative at every corner | tile after two ECO rounds: sign-off setup +6.9 ps, hold +4.2 ps (whole sign-off run); top after one ECO round: sign-off setup -169.2 ps (SS, weight store write enables), hold -20.1 ps SS, -25.3 ps FF (top-14f; -177.5 ps and -53.0 ps before the round, top-14e-pre); flat timing of top-14e-pre: hold -91.5 ps SS; flat timing of top-14g (top-14f with its clk port routed): setup -169.2 ps SS, hold -26.5 ps SS, -37.6 ps FF; top-18 final report: setup -161.8 ps SS, hold -11.8 ps SS, -32.7 ps FF, in sign-off setup -161.9 ps SS, hold -48.2 ps FF; top-19 final report: setup -92.4 ps SS, hold +11.4 ps SS, -28.1 ps FF | tile-10c, top-14e-pre, top-14f, top-14g, top-18, top-19 |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 36,039 synthesized | top-9 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
