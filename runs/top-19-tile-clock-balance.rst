@@ -126,6 +126,29 @@ accumulated write data (-28.1 ps), a weight register into the broadcast
 registers (-17.9 ps) and force_ready into the force queue's head registers
 (-6.1 ps; top-18: -32.7 ps).
 
+.. image:: top-19-route.png
+   :alt: top-19 after its ECO route: the hub's routing between the tiles
+
+GDS streamed with the Makefile's stream commands (362 MB, every LEF cell
+matched). Flat timing of the hierarchy (``make flat-timing FLAT_MODES=func``,
+one session at a time, 4 threads; top-19's and tile-10c's final netlists and
+extractions, every tile copy)::
+
+    func  SS  setup -92.4 ps (TNS -4,548)    hold -43.2 ps (TNS -1,727)
+              out of the tiles: setup +121.6 ps, hold -43.2 ps (tile 15 into
+              the north stage); into the tiles: setup +27.6 ps, hold +92.1 ps
+    clock means at SS: all 715.9 ps, top 750.5 ps, tiles 713.6 ps
+    port reference clk at u_tile2/array/row[1].d2[15]$_DFFE_PP_/CLK
+
+Flat timing's worst setup equals the flow's. force_ready is no longer among
+its worst holds (top-18: -110.1 ps SS); hold out of the tiles misses (-43.2
+ps; top-18: -65.0 ps). After the ECO round's tile balance the flow reads the
+tiles' registers within -7.9 to +14.5 ps of the top's mean, yet flat timing
+still puts them 36.9 ps before the top's (top-18: 65.4 ps). The flow sees
+each tile's clock pin as the view's lumped load (11.33 fF in tile-10c's SS
+view) and flat timing sees the tile's own clock net; whether that accounts
+for the difference was not measured.
+
 ECO trial: the estimator's own incremental route
 ================================================
 
