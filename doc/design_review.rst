@@ -352,4 +352,6 @@ Findings of the top's timing runs
        registers with that mean (``balance_tile_clocks``). Flat timing
        states the clock means.
      - ECO round of top-19 (tiles -7.9 to +14.5 ps from the top's mean
-       after it); flat timing of top-19 (runs/top-19-tile-clock-balance.rst).
+       after it, in the flow's view); flat timing of top-19 still puts the
+       tiles' registers 36.9 ps before the top's (top-18: 65.4 ps), so the
+       finding stays open (runs/top-19-tile-clock-balance.rst).
