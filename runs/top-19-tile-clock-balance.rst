@@ -137,8 +137,12 @@ extractions, every tile copy)::
     func  SS  setup -92.4 ps (TNS -4,548)    hold -43.2 ps (TNS -1,727)
               out of the tiles: setup +121.6 ps, hold -43.2 ps (tile 15 into
               the north stage); into the tiles: setup +27.6 ps, hold +92.1 ps
+    func  FF  setup +117.0 ps                hold -41.9 ps (TNS -3,287)
+              out of the tiles: hold -41.9 ps (tile 15 into the north
+              stage); into the tiles: hold +32.6 ps
     clock means at SS: all 715.9 ps, top 750.5 ps, tiles 713.6 ps
-    port reference clk at u_tile2/array/row[1].d2[15]$_DFFE_PP_/CLK
+    clock means at FF: all 448.6 ps, top 466.8 ps, tiles 447.4 ps
+    port reference clk at SS: u_tile2/array/row[1].d2[15]$_DFFE_PP_/CLK
 
 Flat timing's worst setup equals the flow's. force_ready is no longer among
 its worst holds (top-18: -110.1 ps SS); hold out of the tiles misses (-43.2
@@ -147,7 +151,19 @@ tiles' registers within -7.9 to +14.5 ps of the top's mean, yet flat timing
 still puts them 36.9 ps before the top's (top-18: 65.4 ps). The flow sees
 each tile's clock pin as the view's lumped load (11.33 fF in tile-10c's SS
 view) and flat timing sees the tile's own clock net; whether that accounts
-for the difference was not measured.
+for the difference was not measured. The shift mode's flat sessions did not
+run in this session.
+
+Sign-off's own run on top-19 (``signoff run --only slack,clocks,electrical
+-j 2``, worktree at 3f9721d)::
+
+    slack       func SS setup -92.4 ps (the weight store's write enables;
+                210 of 21,210 endpoints), output setup -12.8 ps (force_valid),
+                hold met at SS, -13.6 ps TT, -28.1 ps FF (a weight register
+                into the register port's accumulated write data, SI; 44
+                endpoints at FF); shift the same holds
+    electrical  299 pins over the 320 ps slew limit at SS (worst 520.2 ps),
+                35 at TT, 16 at FF
 
 ECO trial: the estimator's own incremental route
 ================================================
