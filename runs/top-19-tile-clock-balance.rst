@@ -162,8 +162,15 @@ Sign-off's own run on top-19 (``signoff run --only slack,clocks,electrical
                 hold met at SS, -13.6 ps TT, -28.1 ps FF (a weight register
                 into the register port's accumulated write data, SI; 44
                 endpoints at FF); shift the same holds
+    clocks      port skew 78.9 ps at SS against 44.4 ps (head_data[19] at
+                829.4 ps, mean 750.6 ps), 69.1 ps TT, 63.1 ps FF; 71 of 576
+                port registers over; clock-pin slew 80.1 ps at TT against 60
+                ps (scan_link[4])
     electrical  299 pins over the 320 ps slew limit at SS (worst 520.2 ps),
                 35 at TT, 16 at FF
+
+Vt report of top-19 (``make vt-report``): the top's own cells 15.2% SLVT,
+58.4% RVT; TT leakage 3,101.0 uW with its 16 tiles.
 
 ECO trial: the estimator's own incremental route
 ================================================
