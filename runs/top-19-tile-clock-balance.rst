@@ -235,3 +235,28 @@ extraction (test controls at 0): 117 data pins below 5 ps, 112 given 136
 cells (94 HB1xp67, 4 BUFx2 RVT, 38 BUFx2 SLVT) in 45 s, 21 left below 5 ps;
 the worst hold at FF went from -32.7 to -12.9 ps (``head_data[12]``), all in
 the flow's view, whose new nets carry no wire.
+
+top-21: a second ECO round with the hold mend
+=============================================
+
+Worktree at commit 374a25d (the tree of fb396fd), on top-19's ECO route and
+its extraction (``5_4_eco.odb``), as the flow's second ECO round (the level's
+``eco_rounds`` file still names one round, so this round ran as a trial):
+
+- Tile clock balance: 1 tile clock pin delayed; the top's mean 796.7 ps at
+  SS, 796.6 ps over every register by the tile summary.
+- Port register balance: 22 early port registers delayed in three rounds;
+  578 port registers from -18.6 to +83.7 ps of the mean, 223 outside 20 ps.
+- repair_design: 65 buffers, 17 resized, for 371 slew violations.
+- Setup, test controls at 0: from -73.8 ps (295 endpoints; the weight store's
+  write enables) to -17.7 ps (3 endpoints, the force queue's write pointer).
+- Hold, test controls at 0: from -45.0 ps (151 endpoints) to -9.1 ps with one
+  buffer (RSZ-0064); at 1: 52 endpoints, the same worst.
+- Hold mend: 52 data pins below 5 ps, 51 given 52 cells (6 HB1xp67, 3 BUFx2
+  RVT, 43 BUFx2 SLVT), 20 left below 5 ps, all force queue head registers
+  whose setup slack allowed no further cell (worst -11.2 ps in its view).
+- 381 new or changed cells, 408 nets stripped.
+
+Its route (rounds 0 to 6, 8 threads) went 6,945 violations in round 0 and was
+still running when this record was written; top-21 has no final database
+here.
