@@ -541,3 +541,14 @@ stage that the run did not reach.
      - 46,592
      - 7,517.1 (cells)
      - `top-19-tile-clock-balance.rst`
+   * - top-21
+     - shehnai_desc
+     - second ECO round on top-19's route with the hold mend (381 changed cells); its route had not ended when recorded
+     - -17.7 (ECO round's own view, before its route)
+     - 
+     - -9.1 (ECO round's view, before the mend)
+     - 
+     - 6,945 router violations after the route's round 0
+     - 
+     - 
+     - `top-19-tile-clock-balance.rst`
