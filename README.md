@@ -49,7 +49,7 @@ commit c141046.**
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open, and passes on top-14g (`--only parasitics`); levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc open on top-14g: 655 markers over 18 rules in the deck's 812 windows, at the router's violations; the GDS matches the database (runs/top-18-weight-store-tree.rst) | `signoff/pending`, runs/top-14f-eco.rst, runs/top-16-hold-by-mode.rst, runs/top-18-weight-store-tree.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open, and passes on top-14g (`--only parasitics`); levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc open on top-14g: 655 markers over 18 rules in the deck's 812 windows, at the router's violations; the GDS matches the database (runs/top-18-weight-store-tree.rst); top-19 (slack, clocks and electrical run alone): setup -92.4 ps SS, hold -28.1 ps FF, port skew 78.9 ps (the force queue's head registers), 299 slew pins at SS (runs/top-19-tile-clock-balance.rst) | `signoff/pending`, runs/top-14f-eco.rst, runs/top-16-hold-by-mode.rst, runs/top-18-weight-store-tree.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
