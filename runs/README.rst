@@ -548,7 +548,7 @@ stage that the run did not reach.
      - 
      - -9.1 (ECO round's view, before the mend)
      - 
-     - 6,945 router violations after the route's round 0
+     - 1,541 router violations after the route's round 1
      - 
      - 
      - `top-19-tile-clock-balance.rst`

@@ -151,8 +151,8 @@ tiles' registers within -7.9 to +14.5 ps of the top's mean, yet flat timing
 still puts them 36.9 ps before the top's (top-18: 65.4 ps). The flow sees
 each tile's clock pin as the view's lumped load (11.33 fF in tile-10c's SS
 view) and flat timing sees the tile's own clock net; whether that accounts
-for the difference was not measured. The shift mode's flat sessions did not
-run in this session.
+for the difference was not measured. In shift mode (flat, SS) setup is
++201.4 ps and hold -43.2 ps, the same tile 15 path into the north stage.
 
 Sign-off's own run on top-19 (``signoff run --only slack,clocks,electrical
 -j 2``, worktree at 3f9721d)::
@@ -257,6 +257,6 @@ its extraction (``5_4_eco.odb``), as the flow's second ECO round (the level's
   whose setup slack allowed no further cell (worst -11.2 ps in its view).
 - 381 new or changed cells, 408 nets stripped.
 
-Its route (rounds 0 to 6, 8 threads) went 6,945 violations in round 0 and was
-still running when this record was written; top-21 has no final database
-here.
+Its route (rounds 0 to 6, 8 threads) went 6,945 and 1,541 violations in
+rounds 0 and 1 (top-19's route: 32,729 and 4,426) and was still running when
+this record was written; top-21 has no final database here.
