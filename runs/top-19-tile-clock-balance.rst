@@ -151,8 +151,9 @@ tiles' registers within -7.9 to +14.5 ps of the top's mean, yet flat timing
 still puts them 36.9 ps before the top's (top-18: 65.4 ps). The flow sees
 each tile's clock pin as the view's lumped load (11.33 fF in tile-10c's SS
 view) and flat timing sees the tile's own clock net; whether that accounts
-for the difference was not measured. In shift mode (flat, SS) setup is
-+201.4 ps and hold -43.2 ps, the same tile 15 path into the north stage.
+for the difference was not measured. In shift mode (flat) setup is +201.4
+ps at SS and +517.1 ps at FF, hold -43.2 ps at SS and -41.9 ps at FF, the same
+tile 15 path into the north stage.
 
 Sign-off's own run on top-19 (``signoff run --only slack,clocks,electrical
 -j 2``, worktree at 3f9721d)::
