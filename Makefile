@@ -102,6 +102,7 @@ cts-tile: place-tile
 # The router fails the stage on any overflow, and detailed routing on any violation left.
 # The last repairs on the routed database's extraction are ECOs: only the nets on changed cells are routed again.
 # A second round repairs what the first one's new cells, estimated before routing, left.
+# The tile's settings ask for no port clock balance, so its ECO stages do not read flow/tcl/port_balance.tcl.
 route-tile: cts-tile
 	$(call stage,$(TILE)/5_1_global_route.odb,$(TILE)/4_cts.odb $(TILE_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/hold_repair.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/desc_tile_func.sdc,\
 	  TEST_CONTROLS_FREE=1 LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
@@ -109,11 +110,11 @@ route-tile: cts-tile
 	  LEVEL=desc_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
 	$(call stage,$(TILE)/5_2_detail_route.spef,$(TILE)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_4_eco.odb,$(TILE)/5_2_detail_route.odb $(TILE)/5_2_detail_route.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_2_detail_route ECO_TO=5_4_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_4_eco)
 	$(call stage,$(TILE)/5_4_eco.spef,$(TILE)/5_4_eco.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_4_eco BUILD_DIR=$(TILE) $(OPENROAD) flow/tcl/extract.tcl,5_5_extract)
-	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
+	$(call stage,$(TILE)/5_6_eco.odb,$(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/eco_route.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/desc_tile_func.sdc,\
 	  ECO_FROM=5_4_eco ECO_TO=5_6_eco LEVEL=desc_tile BUILD_DIR=$(TILE) OPENROAD="$(OPENROAD)" flow/eco_route.sh,5_6_eco)
 
 final-tile: route-tile

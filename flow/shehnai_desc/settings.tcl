@@ -174,6 +174,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # HB1xp67 or, where its setup cost is too high, BUFx2 in RVT or SLVT (flow/tcl/hold_repair.tcl): short
 # nets, which the missing wire estimate cannot mislead.
 set eco_hold_mend_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+# The ECO round's setup and slew repair takes no BUFx2 or BUFx3 (flow/tcl/eco.tcl): it sees no wire on the
+# nets that it makes, and in top-21's second round a BUFx2 that repair_design put on nbr_data[43]'s routed
+# wire drove 39.8 fF with 198 ps of slew once routed (SS setup -128.5 ps), as BUFx2 and BUFx3 stages on
+# the weight store's write enables, 31 to 51 fF, did in top-19 (-92.4 ps).
+set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # A port register group more than twice the tolerance late and within this distance (um) of a tile
 # clock pin is fed from that pin's net through a chain of delay buffers: the scan head registers, 160 ps
 # after the mean on top-14e-pre, lie 133 um from tile 10's clock pin (the tiles' clock pins stand at

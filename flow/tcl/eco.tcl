@@ -48,11 +48,27 @@ if {[info exists eco_port_clock_balance] && $eco_port_clock_balance} {
   balance_port_registers eco_port_clock_delay $port_clock_tolerance $port_clock_rounds {} \
     [expr {[info exists port_clock_late_reach] ? $port_clock_late_reach : 0}]
 }
+# The repair sees no wire on the nets that it makes (EST-0027). Cells that the level's settings name in
+# eco_repair_dont_use are kept out of its buffering and sizing, so that a new buffer is strong enough
+# for the wire that the route gives it (top-21: a BUFx2 that the repair put on an input's routed wire
+# drove 39.8 fF once routed, the worst setup path of its final database); the hold repair after it may
+# use them again.
+set repair_dont_use {}
+if {[info exists eco_repair_dont_use]} {
+  set repair_dont_use [get_lib_cells $eco_repair_dont_use]
+}
+if {[llength $repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 unset_case_analysis $test_controls
+if {[llength $repair_dont_use]} {
+  unset_dont_use $repair_dont_use
+  set_dont_use [get_lib_cells $dont_use_cells]
+}
 # The hold repair takes the settings' early derate on the hardened blocks (flow/tcl/hold_repair.tcl).
 # Here the repair sees no wire on the nets that it makes (EST-0027: the estimator has no source beside
 # the extraction), so the settings' eco_hold_delay_cells, if any, stand for hold_delay_cells: in
