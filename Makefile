@@ -284,12 +284,17 @@ flat-timing-placed: placed-views
 	$(MAKE) --no-print-directory flat-timing $(PLACED_VIEWS) FLAT_REPORTS=$(TOP)/reports/placed
 
 # Flat timing must stop on a missing netlist, a netlist that does not link, a tile copy without
-# parasitics and an output without a delay. Each case runs on the placed views.
+# parasitics, a copy whose clock net has none (its pin's net then is partly annotated) and an output
+# without a delay. Each case runs on the placed views.
 FLAT_BAD := $(TOP)/flat_bad
 flat-timing-bad: placed-views
 	@mkdir -p $(FLAT_BAD)
 	@sed '/^\*D_NET/,$$d' $(TILE)/3_2_detail_place.spef > $(FLAT_BAD)/tile_header_only.spef
 	@grep -v "force_valid force_data" flow/sdc/shehnai_desc_func.sdc > $(FLAT_BAD)/func_without_force_delays.sdc
+	@clk=$$(grep -m1 -E '^\*[0-9]+ clk$$' $(TILE)/3_2_detail_place.spef | cut -d' ' -f1 || true); clk=$${clk:-clk}; \
+	awk -v n="$$clk" '$$1 == "*D_NET" && $$2 == n {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(TILE)/3_2_detail_place.spef > $(FLAT_BAD)/tile_without_clock_net.spef; \
+	! grep -q -E "^\*D_NET $$clk " $(FLAT_BAD)/tile_without_clock_net.spef
 	@bad() { \
 	  name=$$1; expected=$$2; shift 2; \
 	  if env "$$@" MODE=func CORNER=SS CLOCKS=ideal REPORT_DIR=$(FLAT_BAD) \
@@ -302,6 +307,7 @@ flat-timing-bad: placed-views
 	bad missing_tile_netlist "tile netlist" $(PLACED_VIEWS) TILE_NETLIST=$(TILE)/missing.v; \
 	bad unlinked_tile "link" $(PLACED_VIEWS) TILE_NETLIST=$(TOP)/3_2_detail_place.v; \
 	bad copy_without_parasitics "parasitics" $(PLACED_VIEWS) TILE_SPEF_BY_COPY="u_tile7 $(FLAT_BAD)/tile_header_only.spef"; \
+	bad copy_clock_net_without_parasitics "parasitics" $(PLACED_VIEWS) TILE_SPEF_BY_COPY="u_tile7 $(FLAT_BAD)/tile_without_clock_net.spef"; \
 	bad unconstrained_outputs "constrained" $(PLACED_VIEWS) SDC=$(FLAT_BAD)/func_without_force_delays.sdc; \
 	echo "flat timing rejected every bad input"
 

@@ -117,60 +117,76 @@ dict for {copy file} $copy_spefs {
 puts "flat: [llength $copies] copies of $tile_cell, linked after [expr {[clock seconds] - $start}] s"
 
 # PARASITICS
-read_spef $top_spef
-foreach copy $copy_names {
-  set file $tile_spef
-  if {[dict exists $copy_spefs $copy]} {
-    set file [dict get $copy_spefs $copy]
-  }
-  lassign [captured {read_spef -path $copy $file}] code text
-  puts -nonewline $text
-  if {$code} {
-    fail "parasitics: $file does not read into $copy"
+# The top's extraction first, then each copy's below its instance, which stitches the nets that cross
+# a copy's pins: the top's part from the top's file, the copy's part from the tile's.
+proc read_parasitics {} {
+  global top_spef tile_spef copy_names copy_spefs
+  read_spef $top_spef
+  foreach copy $copy_names {
+    set file $tile_spef
+    if {[dict exists $copy_spefs $copy]} {
+      set file [dict get $copy_spefs $copy]
+    }
+    lassign [captured {read_spef -path $copy $file}] code text
+    puts -nonewline $text
+    if {$code} {
+      fail "parasitics: $file does not read into $copy"
+    }
   }
 }
-lassign [captured {report_parasitic_annotation -report_unannotated}] code annotation
-set annotation_file $report_dir/flat_annotation_${mode}_$corner.rpt
-set stream [open $annotation_file w]
-puts $stream $annotation
-close $stream
-# A driver whose net has no load (an unused product bit, or a clock tree's dummy load cell, about
-# 600 in each routed netlist) has no wire to annotate and is left out. The scan stops at the 1000th
-# driver with a load, since a copy without parasitics has tens of thousands.
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "parasitics: no annotation summary from report_parasitic_annotation"
-} else {
-  set loaded {}
-  set dangling 0
-  foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
-    set pin [get_pins [string trim $name]]
-    set net [get_nets -quiet -of_objects $pin]
-    set loads {}
-    if {[llength $net]} {
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    }
-    if {[llength $loads] || ([llength $net] && [llength [get_ports -quiet -of_objects $net]])} {
-      lappend loaded [string trim $name]
-      if {[llength $loaded] >= 1000} {
-        break
+
+# Every loaded driver annotated, none in part. The report of the read named by step is kept.
+proc check_annotation {step} {
+  global report_dir mode corner
+  set before [llength $::failures]
+  lassign [captured {report_parasitic_annotation -report_unannotated}] code annotation
+  set annotation_file $report_dir/flat_annotation_${mode}_${corner}_$step.rpt
+  set stream [open $annotation_file w]
+  puts $stream $annotation
+  close $stream
+  # A driver whose net has no load (an unused product bit, or a clock tree's dummy load cell, about
+  # 600 in each routed netlist) has no wire to annotate and is left out. The scan stops at the 1000th
+  # driver with a load, since a copy without parasitics has tens of thousands.
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "parasitics ($step): no annotation summary from report_parasitic_annotation"
+  } else {
+    set loaded {}
+    set dangling 0
+    foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
+      set pin [get_pins [string trim $name]]
+      set net [get_nets -quiet -of_objects $pin]
+      set loads {}
+      if {[llength $net]} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       }
-    } else {
-      incr dangling
+      if {[llength $loads] || ([llength $net] && [llength [get_ports -quiet -of_objects $net]])} {
+        lappend loaded [string trim $name]
+        if {[llength $loaded] >= 1000} {
+          break
+        }
+      } else {
+        incr dangling
+      }
+    }
+    puts "flat: $unannotated unannotated drivers, $dangling of them without a load ($step)"
+    if {[llength $loaded]} {
+      fail "parasitics ($step): [llength $loaded] loaded drivers (or more) have no parasitics, first [lindex $loaded 0], see $annotation_file"
     }
   }
-  puts "flat: $unannotated unannotated drivers, $dangling of them without a load"
-  if {[llength $loaded]} {
-    fail "parasitics: [llength $loaded] loaded drivers (or more) have no parasitics, first [lindex $loaded 0], see $annotation_file"
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "parasitics ($step): no count of partly annotated drivers from report_parasitic_annotation"
+  } elseif {$partial > 0} {
+    fail "parasitics ($step): $partial drivers are partly annotated, see $annotation_file"
+  }
+  # Every figure after this point would be wrong for the copies without parasitics.
+  if {[llength $::failures] > $before} {
+    puts "flat_timing: [llength $::failures] checks failed ($mode $corner)"
+    exit 1
   }
 }
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
-  fail "parasitics: $partial drivers are partly annotated, see $annotation_file"
-}
-# Every figure after this point would be wrong for the copies without parasitics.
-if {[llength $failures]} {
-  puts "flat_timing: [llength $failures] checks failed ($mode $corner)"
-  exit 1
-}
+
+read_parasitics
+check_annotation read
 puts "flat: parasitics read after [expr {[clock seconds] - $start}] s"
 
 # CONSTRAINTS
@@ -200,8 +216,12 @@ if {[llength $scan_enable] && [sta::pin_case_logic_value [sta::get_port_pin_warn
   set icg_test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
   puts "flat: shift constant moved to the scan flops, [llength $icg_test_pins] clock gates left free"
 }
-# Port loads set after the parasitics were read are timed wrongly until the top's parasitics are read again.
-read_spef $top_spef
+# Port loads set after the parasitics were read are timed wrongly until the parasitics are read again.
+# Every file is read again, in the same order: the top's file read again alone left the nets across
+# the copies' pins partly annotated, the clock pins' among them (3,743 drivers on top-19 at SS), and
+# put the tiles' registers 45 ps earlier midway between early and late (713.6 against 758.7 ps).
+read_parasitics
+check_annotation reread
 
 # CONSTRAINED ENDPOINTS
 lassign [captured {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}] code checks
