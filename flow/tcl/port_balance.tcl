@@ -4,8 +4,9 @@
 # early (the force queue's head registers above the force pins came 100 ps before the mean in
 # top-14b, and force_ready missed their load enables by that much). A delay buffer goes ahead of the
 # early port registers on each leaf net, beside them, round by round until they lie within the
-# tolerance. Registers that come late are reported, not moved: raising them a level up the tree
-# made them later still (the upper nets lie far from them; trial on top-14a's tree).
+# tolerance. Late groups are fed through delay buffers from an earlier net within reach (LATE PORT
+# REGISTERS below); raising a whole leaf a level up the tree made it later still (the upper nets lay
+# far from it; trial on top-14a's tree).
 # The clock tree stage (clock_balance.tcl) balances on placement estimates; the ECO stage (eco.tcl)
 # balances again on the routed database's extraction, since routing moved the port registers'
 # arrivals by up to 55 ps against the mean (top-14e-pre: 226 of 576 port registers outside sign-off's
@@ -232,8 +233,12 @@ proc delay_port_registers {prefix clock_net pins} {
 # (the tile's own insertion delay comes after its pin), through a chain of delay buffers at the group.
 # Only groups more than twice the tolerance late are moved. The chain's stages stand evenly from the
 # pin to the group; it is sized from a first try and cut back where it overshoots, and a group left
-# early is then delayed by the early-register rounds. Groups farther than reach (um) from a tile clock
-# pin are only reported.
+# early is then delayed by the early-register rounds. A group farther than reach (um) from a tile clock
+# pin is fed from a net higher up its own branch instead, the lowest whose driver stands within reach
+# and whose arrival leaves room for a delay stage before the mean: the force queue's head registers,
+# 82 ps after the mean in top-21's second ECO round and 207 to 234 um from the nearest tile clock pin,
+# hang below a leaf whose parent comes 8 ps before the mean and whose grandparent, 75 um above them,
+# 41 ps before it. A group with neither is only reported.
 proc tile_clock_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -246,6 +251,32 @@ proc tile_clock_taps {} {
     }
     set box [$iterm getBBox]
     lappend taps [list [$iterm getNet] [get_pins [$inst getName]/clk] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $taps
+}
+
+# Taps up the clock branch of a leaf net, lowest first: for each net above the leaf's driver, up to
+# levels of them, the net, its driver's output pin and the driver's place, as tile_clock_taps gives them.
+proc branch_clock_taps {net levels} {
+  set taps {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set above [$net getFirstOutput]
+    if {$above eq "NULL"} {
+      break
+    }
+    set box [[$above getInst] getBBox]
+    lappend taps [list $net [get_pins [[$above getInst] getName]/[[$above getMTerm] getName]] \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   return $taps
@@ -295,9 +326,22 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
     }
     set group_arrival [chain_arrival $pins]
     if {$best eq {} || $best_distance > $reach * $units} {
-      puts [format "clock balance: %d late port registers on %s (%+.1f ps) lie %.0f um from the nearest tile clock pin, left" \
-        [llength $pins] [$net getName] [expr {$group_arrival - $mean}] [expr {double($best_distance) / $units}]]
-      continue
+      set tile_distance $best_distance
+      set best {}
+      foreach tap [branch_clock_taps $net 6] {
+        set distance [expr {abs([lindex $tap 2] - $cx) + abs([lindex $tap 3] - $cy)}]
+        set tap_arrival [get_property [lindex $tap 1] arrival_max_rise]
+        if {$distance <= $reach * $units && [string is double -strict $tap_arrival] && $mean - $tap_arrival >= 25.0} {
+          set best $tap
+          set best_distance $distance
+          break
+        }
+      }
+      if {$best eq {}} {
+        puts [format "clock balance: %d late port registers on %s (%+.1f ps) lie %.0f um from the nearest tile clock pin, and no net up their branch serves, left" \
+          [llength $pins] [$net getName] [expr {$group_arrival - $mean}] [expr {double($tile_distance) / $units}]]
+        continue
+      }
     }
     lassign $best tap_net tap_pin tx ty
     set need [expr {$mean - [get_property $tap_pin arrival_max_rise]}]
@@ -312,8 +356,10 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       $out setSigType CLOCK
       [$buffer findITerm A] connect $driver_net
       [$buffer findITerm Y] connect $out
-      # Spread from the tile pin to the group, so that no stage drives a long wire.
-      set fraction [expr {($i + 0.5) / $stages}]
+      # Spread from the tap to the group, so that no stage drives a long wire; the last stands at the
+      # group, so that the registers' clock pins see a short wire from their delay buffer (a BUFx2), and
+      # the tap's own driver takes the first stretch.
+      set fraction [expr {($i + 1.0) / $stages}]
       $buffer setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
       $buffer setPlacementStatus PLACED
       lappend chain $buffer
@@ -375,7 +421,7 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       lassign $ends tx ty cx cy
       set stages [llength $chain]
       for {set i 0} {$i < $stages} {incr i} {
-        set fraction [expr {($i + 0.5) / $stages}]
+        set fraction [expr {($i + 1.0) / $stages}]
         [lindex $chain $i] setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
       }
     }
