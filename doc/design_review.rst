@@ -352,6 +352,32 @@ Findings of the top's timing runs
        registers with that mean (``balance_tile_clocks``). Flat timing
        states the clock means.
      - ECO round of top-19 (tiles -7.9 to +14.5 ps from the top's mean
-       after it, in the flow's view); flat timing of top-19 still puts the
-       tiles' registers 36.9 ps before the top's (top-18: 65.4 ps), so the
-       finding stays open (runs/top-19-tile-clock-balance.rst).
+       after it, in the flow's view). Flat timing of top-19 had put the
+       tiles' registers 36.9 ps before the top's (top-18: 65.4 ps), but
+       those means came from flat timing's own fault (DR26): with every
+       extraction read once, the tiles' registers of top-19 lie 8.1 ps
+       after the top's midway (758.7 against 750.6 ps at SS) and 12.3 ps
+       after them late (809.6 against 797.3 ps), and the tiles' clock pins
+       arrive within 2 ps of the flow's view (probe sessions on top-19's
+       final database, runs/top-21-second-eco-round.rst). The skew of
+       top-18 before the balance was not measured again.
+   * - DR26
+     - serious
+     - Flat timing read the top's extraction a second time after the
+       constraints, alone, so that port loads are timed. That left every
+       net across a tile copy's pins partly annotated (3,743 drivers on
+       top-19 at SS, the tiles' clock pins among them), and the annotation
+       was checked only after the first read. The tiles' registers then
+       came 45 ps earlier midway between early and late (713.6 against
+       758.7 ps), and every path across the copies' pins was timed on
+       those nets. Every flat timing figure of a routed top before commit
+       9d22145 has that fault.
+     - ``tools/flat_timing.tcl`` reads every extraction again, the top's
+       and each copy's, in the first read's order, and checks the
+       annotation after each read: a driver left partly annotated fails
+       it.
+     - Bad input: tile 7's extraction without its clk net, on top-19's
+       routed data, fails with "1 drivers are partly annotated" (run by
+       hand at 9d22145); the same case on the placed views is in
+       ``make flat-timing-bad``, which has not run since. Flat timing of
+       top-21 at 9d22145 (runs/top-21-second-eco-round.rst).

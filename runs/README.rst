@@ -543,12 +543,12 @@ stage that the run did not reach.
      - `top-19-tile-clock-balance.rst`
    * - top-21
      - shehnai_desc
-     - second ECO round on top-19's route with the hold mend (381 changed cells); its route had not ended when recorded
-     - -17.7 (ECO round's own view, before its route)
+     - final after a second ECO round on top-19's route with the hold mend (381 changed cells); sign-off setup -106.2, hold -9.3 (FF)
+     - -128.5 (final, extracted)
+     - -1,209
+     - +19.0 (SS), +3.6 (FF)
      - 
-     - -9.1 (ECO round's view, before the mend)
-     - 
-     - 1,541 router violations after the route's round 1
-     - 
-     - 
-     - `top-19-tile-clock-balance.rst`
+     - 1,098 router violations after the ECO route
+     - 50,393
+     - 7,796.4 (cells)
+     - `top-21-second-eco-round.rst`

@@ -30,8 +30,12 @@ hold -110.1 ps SS and -79.6 ps FF (force_ready into the force queue's late head 
 -65.0 ps (runs/top-18-weight-store-tree.rst). The ECO round now balances the tiles' clock pins again against the
 top's registers, with each tile's mean register arrival, and frees no delay cells for its hold repair: on top-18's
 first route (top-19) the final report reads SS setup -92.4 ps (the weight store's write enables), hold +11.4 ps SS and
--28.1 ps FF, with 1,263 router violations left (runs/top-19-tile-clock-balance.rst). **RTL freeze is declared at
-commit c141046.**
+-28.1 ps FF, with 1,263 router violations left (runs/top-19-tile-clock-balance.rst). A second ECO round on that
+route (top-21) reads in sign-off SS setup -106.2 ps (21 endpoints; top-19: 210), hold -9.3 ps FF, with 1,098 router
+violations; its worst setup path runs through a BUFx2 of its own repair, so the ECO round's setup and slew repair now
+takes no BUFx2 or BUFx3, and the top runs two ECO rounds (runs/top-21-second-eco-round.rst). Flat timing of a routed
+top read the nets across the tiles' pins partly annotated until commit 9d22145 (DR26), so its earlier figures do not
+stand. **RTL freeze is declared at commit c141046.**
 
 ## Targets and results
 
@@ -49,7 +53,7 @@ commit c141046.**
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the ECO | SLVT at most 28%, RVT at least 35% | routed tile baseline 23.1% SLVT, 54.3% RVT by cells, TT leakage 185.0 uW (`make vt-report` on tile-10c); routed top 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.49% (fed over its M6 pins); top 1.28% VDD (8.98 mV), 2.01% VSS, static with ideal supplies over its M9 pins (top-12b) | tile-10c, top-12b |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open, and passes on top-14g (`--only parasitics`); levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc open on top-14g: 655 markers over 18 rules in the deck's 812 windows, at the router's violations; the GDS matches the database (runs/top-18-weight-store-tree.rst); top-19 (slack, clocks and electrical run alone): setup -92.4 ps SS, hold -28.1 ps FF, port skew 78.9 ps (the force queue's head registers), 299 slew pins at SS (runs/top-19-tile-clock-balance.rst) | `signoff/pending`, runs/top-14f-eco.rst, runs/top-16-hold-by-mode.rst, runs/top-18-weight-store-tree.rst |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c (whole run on the present RTL, 27 checks pass, figures equal to runs/signoff.csv); top-14f (after one ECO round): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, grid, crossings, macros, placement, power, ir, corners, exceptions, constrained, sdc and goals pass; slack (setup -169.2 ps, hold -25.3 ps FF), electrical (433 slew pins at SS), clocks (port skew 45.5 ps against 44.4 ps, 11 registers) and lvs (113 shorts, the clk port open) open; routing open (4,146 markers, 2,941 shorts); parasitics fails on the clk port open, and passes on top-14g (`--only parasitics`); levels passes once the tile's sign-off ran again on the present RTL (SIGNOFF PASS, 27 checks); drc open on top-14g: 655 markers over 18 rules in the deck's 812 windows, at the router's violations; the GDS matches the database (runs/top-18-weight-store-tree.rst); top-19 (slack, clocks and electrical run alone): setup -92.4 ps SS, hold -28.1 ps FF, port skew 78.9 ps (the force queue's head registers), 299 slew pins at SS (runs/top-19-tile-clock-balance.rst); top-21 (the same three): setup -106.2 ps SS, hold -9.3 ps FF, port skew 78.4 ps, 263 slew pins at SS (runs/top-21-second-eco-round.rst) | `signoff/pending`, runs/top-14f-eco.rst, runs/top-16-hold-by-mode.rst, runs/top-18-weight-store-tree.rst |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -159,6 +163,9 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   the top's own registers, as the flow's is. Each tile's views stage now writes its register count and mean clock
   arrival, and the tree stage and every ECO round delay early tiles' pins against the top's registers with it
   (top-19: tiles -7.9 to +14.5 ps from the mean after its ECO round; DR25, runs/top-19-tile-clock-balance.rst).
+  The 65.4 ps (and top-19's 36.9 ps) were flat timing's own fault (DR26): read once, top-19's tiles' registers lie
+  8.1 ps after the top's midway, and their clock pins arrive within 2 ps of the flow's view
+  (runs/top-21-second-eco-round.rst).
 - The ECO round's repair sees no wire on the nets that it makes (EST-0027). Two ways to give it estimates failed
   and are not in the flow: the estimator's detailed-routing source under its own incremental route stopped
   repair_design with RSZ-0074, and estimating the new nets alone ended OpenROAD with signal 11. The ECO hold repair
@@ -182,6 +189,12 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   the east stage's pair join in commit 38e4dc4, was called for by top-14a's global route; c141046 changes
   only a comment). The misses left in top-14f's sign-off run are in placement, routing, repair and the
   clock balance, not in the RTL. A later RTL change needs a reason from a report, a review or a failing test.
+- Flat timing read the top's extraction a second time after its constraints, alone, which left every net across a
+  tile copy's pins partly annotated (3,743 drivers on top-19 at SS, the tiles' clock pins among them) and put the
+  tiles' registers 45 ps earlier midway between early and late; the annotation was checked only after the first read
+  (DR26). Since commit 9d22145 it reads every extraction again and checks after each read. The flat timing figures
+  of routed tops below and in the records before runs/top-21-second-eco-round.rst (top-12b, top-14e-pre, top-14g,
+  top-18, top-19) were taken with that fault and do not stand; flat timing of top-21 with the fix has not ended yet.
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
