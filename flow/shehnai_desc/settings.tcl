@@ -190,6 +190,10 @@ set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # (top-18: -39.6 ps). The reach stays 150 um; the ECO round mends those registers' hold instead
 # (eco_hold_mend_cells).
 set port_clock_late_reach 150
+# Register clock pins over this slew (ps, at SS) get a clock buffer of their own beside them at the end
+# of each port balance (flow/tcl/port_balance.tcl); sign-off allows 60 ps at TT, and top-21's worst
+# pin read 87.6 ps at SS for 80.1 ps at TT.
+set clock_pin_slew_limit 55
 
 # ROUTING
 # M7 runs vertically over the tiles, so horizontal wires at the top exist only in the channels and the hub.

@@ -439,6 +439,47 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
   }
 }
 
+# CLOCK PIN SLEW
+# Registers whose clock pin sees more slew (ps, late, at the session's corner) than the level's settings
+# allow (clock_pin_slew_limit) are hung on a clock buffer (clock_root_buffer) of their own beside them,
+# one for each net: the buffer splits the wire, so its driver sees less load. On top-21's final
+# database scan_link[4] hung straight from a fanout buffer (clkbuf_6_23__f) that drove 27.3 fF of
+# wire to four loads, 87.6 ps at SS and 80.1 ps at TT, where sign-off allows 60 ps. Done last in the
+# port balance, which the tree stage and every ECO round of the top run.
+proc repair_clock_pin_slew {prefix estimate} {
+  global clock_pin_slew_limit clock_root_buffer
+  if {![info exists clock_pin_slew_limit]} {
+    return
+  }
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set slow [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $clock_pin_slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      dict lappend slow [$iterm getNet] $iterm
+      puts [format "clock slew: %s %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {net iterms} $slow {
+    set name "${prefix}_slew_[$net getId]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      append name _
+    }
+    hang_clock_iterms $name $master $net $iterms
+    incr count [llength $iterms]
+  }
+  if {$count} {
+    refresh_balance_parasitics $estimate
+    puts "clock slew: $count register clock pins over $clock_pin_slew_limit ps on [dict size $slow] nets given a buffer each net"
+  }
+}
+
 # Rounds of delay buffers on the leaf nets of port registers that come more than tolerance (ps)
 # before the mean, after the late groups are hung on tile clock pins where reach (um) is above 0.
 # estimate is as for refresh_balance_parasitics.
@@ -489,4 +530,5 @@ proc balance_port_registers {prefix tolerance rounds estimate {reach 0}} {
   }
   puts [format "clock balance: %d port registers from %+.1f to %+.1f ps of the mean %.1f ps at SS, %d outside %.1f ps" \
     [llength $port_pins] $low $high $mean $outside $tolerance]
+  repair_clock_pin_slew $prefix $estimate
 }
