@@ -131,9 +131,24 @@ lacking its clk net, on top-19's routed data, it stops::
 The same bad input on the placed views is in ``make flat-timing-bad``, which
 has not run since the change.
 
-Flat timing of top-21 with the fix was started twice in this session and
-ended both times by the out-of-memory handler (beside the tile's ECO route
-and sign-off runs); it has no figures yet.
+Flat timing of top-21 with the fix (``tools/flat_timing.tcl`` at 9d22145,
+func, top-21's and tile-10c's final netlists and extractions; a first attempt
+was ended by the out-of-memory handler beside the tile's ECO route), SS, 38
+minutes::
+
+    clock mean all:   759.6 ps over 131,325 registers
+    clock mean top:   750.3 ps over   8,429 registers
+    clock mean tiles: 760.2 ps over 122,896 registers
+    all           setup WNS -120.3 ps, TNS -785.9 ps (nbr_data[43] into the
+                  load distributor's head register)
+                  hold  WNS +16.1 ps (inside tile 9)
+    into tiles    setup -7.2 ps (open_pipe[0] to tile 9's reset register),
+                  hold +124.0 ps
+    out of tiles  setup +77.9 ps, hold +70.4 ps
+
+With every net annotated, hold across the tiles' pins is met at SS (top-19
+with the fault: -43.2 ps out of the tiles), and the tiles' registers come
+9.9 ps after the top's.
 
 ``make signoff``
 ================

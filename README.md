@@ -85,7 +85,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement, the floorplan check (and the same check on a deliberately
 wrong settings file, which must fail) and the model's self-checks. It prints `N passed, N failed`.
-A clean clone of commit 5bb6786 passed 10 of 10 steps in 48 minutes on this machine (4 flow threads, empty HOME, beside a top detailed route); later commits change records, the README, the pending list, the `signoff` target's flat timing step and a repair script that no target runs. The time goes mostly to the two
+A clean clone of commit 98e296e passed 10 of 10 steps in 55 minutes on this machine (4 flow threads, empty HOME, beside the tile's ECO route and a flat timing session); later commits change records, the README, the review table, the pending list and the top's port balance, which no CI step runs. The time goes mostly to the two
 placements, with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route, extraction, then an ECO on the routed database that reroutes only the nets on changed cells: `flow/eco_route.sh`), `final-tile` (GDS, netlist,
@@ -194,7 +194,8 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   tiles' registers 45 ps earlier midway between early and late; the annotation was checked only after the first read
   (DR26). Since commit 9d22145 it reads every extraction again and checks after each read. The flat timing figures
   of routed tops below and in the records before runs/top-21-second-eco-round.rst (top-12b, top-14e-pre, top-14g,
-  top-18, top-19) were taken with that fault and do not stand; flat timing of top-21 with the fix has not ended yet.
+  top-18, top-19) were taken with that fault and do not stand. Flat timing of top-21 with the fix: func SS setup
+  -120.3 ps (nbr_data[43]), hold +16.1 ps, hold across the tiles' pins met (runs/top-21-second-eco-round.rst).
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
