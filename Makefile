@@ -244,7 +244,7 @@ check-floorplan-bad: place-tile
 # FLAT TIMING
 # The whole hierarchy is timed in sta from both levels' netlists and parasitics, one session for each
 # mode and corner, so that paths across the tile pins see the tile's own clock insertion.
-# make -j4 flat-timing NUM_CORES=1 runs the four sessions side by side (about 7 GB each).
+# Each session of the routed top takes about 15 GB and 38 minutes (top-21 at SS), so the sessions run one at a time.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_CLOCKS ?= propagated
