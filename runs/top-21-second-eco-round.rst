@@ -146,9 +146,19 @@ minutes::
                   hold +124.0 ps
     out of tiles  setup +77.9 ps, hold +70.4 ps
 
-With every net annotated, hold across the tiles' pins is met at SS (top-19
-with the fault: -43.2 ps out of the tiles), and the tiles' registers come
-9.9 ps after the top's.
+FF, 26 minutes::
+
+    clock mean top:   466.5 ps, tiles: 471.2 ps
+    all           setup WNS +60.0 ps
+                  hold  WNS -5.9 ps (force_ready into the force queue's
+                  head_data[126], one endpoint)
+    into tiles    hold +54.6 ps
+    out of tiles  hold +26.0 ps
+
+With every net annotated, hold across the tiles' pins is met at SS and FF
+(top-19 with the fault: -43.2 ps and -41.9 ps out of the tiles), and the
+tiles' registers come 9.9 ps (SS) and 4.7 ps (FF) after the top's. Shift mode
+was not run on top-21.
 
 ``make signoff``
 ================

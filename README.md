@@ -195,7 +195,8 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   (DR26). Since commit 9d22145 it reads every extraction again and checks after each read. The flat timing figures
   of routed tops below and in the records before runs/top-21-second-eco-round.rst (top-12b, top-14e-pre, top-14g,
   top-18, top-19) were taken with that fault and do not stand. Flat timing of top-21 with the fix: func SS setup
-  -120.3 ps (nbr_data[43]), hold +16.1 ps, hold across the tiles' pins met (runs/top-21-second-eco-round.rst).
+  -120.3 ps (nbr_data[43]), hold +16.1 ps; func FF hold -5.9 ps (force_ready, one endpoint); hold across the tiles'
+  pins met at both corners; shift mode not run (runs/top-21-second-eco-round.rst).
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
