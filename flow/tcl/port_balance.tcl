@@ -235,10 +235,12 @@ proc delay_port_registers {prefix clock_net pins} {
 # pin to the group; it is sized from a first try and cut back where it overshoots, and a group left
 # early is then delayed by the early-register rounds. A group farther than reach (um) from a tile clock
 # pin is fed from a net higher up its own branch instead, the lowest whose driver stands within reach
-# and whose arrival leaves room for a delay stage before the mean: the force queue's head registers,
-# 82 ps after the mean in top-21's second ECO round and 207 to 234 um from the nearest tile clock pin,
-# hang below a leaf whose parent comes 8 ps before the mean and whose grandparent, 75 um above them,
-# 41 ps before it. A group with neither is only reported.
+# and whose arrival comes at least 60 ps before the mean, for the delay stage and its wire: the force
+# queue's head registers, 82 ps after the mean in top-21's second ECO round and 207 to 234 um from the
+# nearest tile clock pin, hang below a leaf whose parent comes 8 ps before the mean and whose
+# grandparent, 75 um above them, 41 ps before it. On top-18's placement at the tree stage, fed one level
+# up from a net 25 to 35 ps before the mean, they came 56 to 60 ps after it (a BUFx2 stage and its
+# estimated wire took about 83 ps). A group with neither is only reported.
 proc tile_clock_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -331,7 +333,7 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       foreach tap [branch_clock_taps $net 6] {
         set distance [expr {abs([lindex $tap 2] - $cx) + abs([lindex $tap 3] - $cy)}]
         set tap_arrival [get_property [lindex $tap 1] arrival_max_rise]
-        if {$distance <= $reach * $units && [string is double -strict $tap_arrival] && $mean - $tap_arrival >= 25.0} {
+        if {$distance <= $reach * $units && [string is double -strict $tap_arrival] && $mean - $tap_arrival >= 60.0} {
           set best $tap
           set best_distance $distance
           break
