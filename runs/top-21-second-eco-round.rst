@@ -87,6 +87,19 @@ Changes after top-21
   groups (+40.3 to +83.0 ps) on ``clkbuf_5_4_0_clk_regs``, two levels above
   their leaves, 75 um away, and one other group on ``clkbuf_5_3_0_clk_regs``:
   all within -6.7 to +10.6 ps of the mean in that view. No run has routed it.
+- Commit 071ca43: the port balance ends with the register clock pins' slew:
+  a pin over ``clock_pin_slew_limit`` (55 ps at SS at the top) gets a
+  clock buffer of its own beside it. On top-21's final database it finds
+  scan_link[4] alone (87.6 ps at SS; sign-off 80.1 ps at TT against 60 ps).
+- Commit e35e77f: a branch tap must come at least 60 ps before the mean. The
+  tree stage on top-18's placement (tile-10c's views, the flow copied from
+  the working tree, 4 threads) with 25 ps fed the head registers from the net
+  one level up their branch and left them +56 to +60 ps after the mean (a
+  BUFx2 stage with its estimated wire took about 83 ps); with 60 ps they are
+  fed from two levels up and land +0.2 to +4.8 ps from it, and the 578 port
+  registers span -19.7 to +33.3 ps (-19.9 to +64.3 ps with 25). A third try,
+  raising a group still late one net further up after measuring, left three
+  of six groups late for a reason not found, and is not in the flow.
 
 Flat timing's partly annotated nets (DR25, DR26)
 ================================================

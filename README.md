@@ -176,7 +176,11 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - The force queue's head registers, in the channel between tiles 1 and 2, are clocked 40 to 78 ps after the mean
   (top-18, late arrivals at SS; sign-off allows 44.4 ps midway between early and late). Hanging them on tile 1's clock pin (reach 250 um, top-20b and top-20c) sent the
   chains across tile 1, where no horizontal layer is free (1,094 congested places at global route against 671),
-  and made force_ready's hold at FF worse (-72.2 ps); the reach stays 150 um, and their port skew stays open.
+  and made force_ready's hold at FF worse (-72.2 ps); the reach stays 150 um. A group out of every tile's reach is now
+  fed from a net higher up its own branch that comes at least 60 ps before the mean: at the tree stage on top-18's
+  placement the head registers then land +0.2 to +4.8 ps from the mean (runs/top-21-second-eco-round.rst); no
+  routed run has it yet, so their port skew stays open. Moving them to the mean costs force_ready's setup into them
+  (top-21: -15.2 ps already, in the flow's view).
 - Two nets cross a tile where no horizontal layer is free (a scan link across tile 7 and a net across tile 2,
   between wire buffers of the placement's repair in the channels either side); they hold 416 of top-16's 657
   congested places at global route, and the detailed router takes them round the tiles.
