@@ -552,3 +552,14 @@ stage that the run did not reach.
      - 50,393
      - 7,796.4 (cells)
      - `top-21-second-eco-round.rst`
+   * - top-25b
+     - shehnai_desc
+     - tree stage and global route on top-18's placement with the branch taps (60 ps) and the clock-pin slew repair
+     - -86.0 (global route)
+     - -5,321
+     - +5.9 (SS), -26.6 (FF)
+     - 676 congested places
+     - 
+     - 
+     - 
+     - `top-21-second-eco-round.rst`

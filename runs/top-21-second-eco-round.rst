@@ -101,6 +101,17 @@ Changes after top-21
   raising a group still late one net further up after measuring, left three
   of six groups late for a reason not found, and is not in the flow.
 
+top-25b: that tree stage (e35e77f's flow) and the global route after it (6
+threads), on top-18's placement with tile-10c's views. Tree stage: SS setup
+-0.1 ps, hold +19.7 ps SS and +5.0 ps FF. Global route: 676 congested places
+(top-18: 671), SS setup -86.0 ps, TNS -5,321 ps, FF hold -26.6 ps (top-18 at
+global route: -76.6 ps SS setup); no repair there, since the route overflows.
+Its worst setup paths: the weight store's write enables (access_row[1], an
+SDFHx1 driving 21.7 fF with 283 ps of slew, then BUFx2 stages) and, -85.8 ps,
+a register into the force queue's head_data[12], now clocked at the mean
+(NAND2x1 and OA211x2 stages on 12.7 and 17.9 fF). Both wait for the ECO
+round's repair. Not routed further.
+
 Flat timing's partly annotated nets (DR25, DR26)
 ================================================
 
