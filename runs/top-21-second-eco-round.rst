@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 top-21: a second ECO round, and flat timing's partly annotated nets
-==================================================================
+===================================================================
 
 top-21 is a second ECO round on top-19's ECO route (tile-10c's views), run in
 a worktree at commit 374a25d (the tree of fb396fd) with the stages' commands
