@@ -381,3 +381,19 @@ Findings of the top's timing runs
        hand at 9d22145); the same case on the placed views is in
        ``make flat-timing-bad``, which has not run since. Flat timing of
        top-21 at 9d22145 (runs/top-21-second-eco-round.rst).
+   * - DR27
+     - serious
+     - The tile's Liberty view depends on whether its session had timed
+       the tile before write_timing_model. Written first, as tile-10c's
+       views were (24 December), the clock-to-output of res_valid at SS
+       reads 365.1 ps at 1.44 fF and 596.9 ps at 92.16 fF; timed first (the
+       clock summary, since commit 5ee4fc9), 392.8 and 624.6 ps. The tile
+       timed with each load set before its extraction is read again gives
+       387.2 and 640.2 ps. Every top run through top-21 took tile-10c's
+       views, 22 to 43 ps early on that arc.
+     - None in the flow yet: the views stage times the tile (its clock
+       summary) before it writes the model, which gives the closer view;
+       the tile of the ``make signoff`` run of 27 December has such views.
+     - Probe sessions on that tile's final database (res_valid, SS;
+       runs/top-21-second-eco-round.rst). No check compares a view with
+       the tile's own timing; open.

@@ -184,6 +184,23 @@ With every net annotated, hold across the tiles' pins is met at SS and FF
 tiles' registers come 9.9 ps (SS) and 4.7 ps (FF) after the top's. Shift mode
 was not run on top-21.
 
+The tile's views (DR27)
+=======================
+
+The tile that ``make signoff`` built (below) has the same netlist, GDS and
+extractions as tile-10c, but its Liberty views differ: res_valid's
+clock-to-output at SS reads 392.8 ps at 1.44 fF and 624.6 ps at 92.16 fF,
+tile-10c's 365.1 and 596.9 ps. The views stage now writes the tile's clock
+summary, which times the tile, before write_timing_model; tile-10c's views
+were written before the summary existed. Probe sessions on the tile's final
+database (SS, the views stage's SDC and extraction): writing the model after
+any timing query (the summary, or a report_checks) gives 392.8 ps; the tile
+timed with the load set before the extraction is read again gives 387.2 ps
+at 1.44 fF and 640.2 ps at 92.16 fF, and 382.6 ps unloaded. So tile-10c's
+views, which every top run through top-21 took, read that arc 22 to 43 ps
+early, and the new views 5.6 ps late to 15.6 ps early. No check in the flow
+compares a view with the tile's own timing.
+
 ``make signoff``
 ================
 
@@ -195,4 +212,12 @@ extraction stage after it found its inputs unchanged). Its first ECO round's
 route was ended by the out-of-memory handler in its round 1 (the router at
 19.4 GB beside a flat timing session and a CI run), so that ``make signoff`` went on
 to the tile's sign-off on tile-10c's older files; it was stopped and started
-again at 98e296e. It has not ended.
+again at 98e296e. The tile then went through both ECO rounds (67 and 11
+changed cells, each route to no violations after a DRT-1231 restart in the
+first), its final stage (SS setup +6.9 ps, hold +16.1 ps SS and +4.2 ps FF,
+68,084 cells, as tile-10c), GDS, views and hand-off files by 16:27. The
+tile's sign-off and the top's stages were then started apart (the tile's
+``signoff run -j 4`` and ``make views-top handoff-top NUM_CORES=12`` at
+909ef45), so that the top need not wait for the tile's sign-off; the top's
+first try at its placement was stopped when DR27 was found, and started
+again on the same views. Neither had ended when this record was written.

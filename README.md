@@ -94,7 +94,7 @@ for the top, `handoff`, `check-floorplan`, and the project's own checks `check-s
 shift through every chain), `check-xprop` (four-state reset check), `flat-timing` (both levels'
 netlists and parasitics in one sta session per mode and corner) and `vt-report` (utilization,
 Vt shares and TT leakage), each with a `-bad` target that must fail. Stages rerun only when the
-content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet. CI places the top on views
+content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet (a run on 27 December built the tile to GDS, views and hand-off files, and had started the top's placement when recorded). CI places the top on views
 of the placed tile (`views-tile-placed`), since routing the tile takes over an hour.
 
 ## Open items
@@ -201,6 +201,11 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
   top-18, top-19) were taken with that fault and do not stand. Flat timing of top-21 with the fix: func SS setup
   -120.3 ps (nbr_data[43]), hold +16.1 ps; func FF hold -5.9 ps (force_ready, one endpoint); hold across the tiles'
   pins met at both corners; shift mode not run (runs/top-21-second-eco-round.rst).
+- The tile's Liberty views depend on whether the views session timed the tile before write_timing_model (DR27):
+  tile-10c's views, which every top run through top-21 took, read res_valid's clock-to-output at SS 22 to 43 ps
+  early against the tile's own timing; the views stage's clock summary (since commit 5ee4fc9) times the tile first,
+  and the views of the `make signoff` run of 27 December read 5.6 ps late to 15.6 ps early. No check compares a
+  view with the tile's own timing (runs/top-21-second-eco-round.rst).
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
