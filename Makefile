@@ -69,7 +69,7 @@ endef
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top
 .PHONY: handoff-tile handoff-top handoff
 .PHONY: check-floorplan check-floorplan-bad ci signoff clean
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad
 .PHONY: placed-views flat-timing flat-timing-placed flat-timing-bad vt-report vt-report-bad
 
 # TILE
@@ -369,6 +369,26 @@ check-xprop: $(TILE_CHECK_NETLIST)
 check-xprop-bad:
 	python3 -u tools/check_xprop.py --work $(CHECKS)/xprop_bad --bad
 
+# VIEW CHECK
+# Each corner's Liberty view of the tile against the tile's own timing at the tables' first and last
+# load (tools/check_views.tcl). It must fail on the slow view with every clock-to-output rise 10% early.
+VIEW_CHECK = CORNER=$(1) LEVEL=desc_tile BUILD_DIR=$(TILE) VIEW=$(2) $(OPENROAD) tools/check_views.tcl
+check-views: views-tile
+	@failed=0; for corner in SS TT FF; do \
+	  $(call VIEW_CHECK,$$corner,$(TILE)/desc_tile_$$corner.lib) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-views-bad: views-tile
+	@mkdir -p $(CHECKS)/views_bad
+	@python3 -c 'import re,sys; t=open(sys.argv[1]).read(); \
+	  f=lambda m: m.group(1) + ",".join("%.5f" % (0.9 * float(v)) for v in m.group(2).split(",")) + m.group(3); \
+	  open(sys.argv[2], "w").write(re.sub(r"(timing_type : rising_edge;\s*cell_rise\([^)]*\) \{\s*index_1\([^)]*\);\s*values\(\")([^\"]+)(\")", f, t))' \
+	  $(TILE)/desc_tile_SS.lib $(CHECKS)/views_bad/desc_tile_SS.lib
+	@! cmp -s $(TILE)/desc_tile_SS.lib $(CHECKS)/views_bad/desc_tile_SS.lib
+	@if $(call VIEW_CHECK,SS,$(CHECKS)/views_bad/desc_tile_SS.lib) > $(CHECKS)/views_bad/check.log 2>&1; then \
+	  echo "the view check passed a view 10% early"; exit 1; \
+	fi; grep -m 3 "^FAIL views" $(CHECKS)/views_bad/check.log
+
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command at each level, then the project's own
 # checks on the final databases. Every step runs even after a failure, and the last line counts them.
@@ -392,6 +412,8 @@ signoff:
 	step "flat timing" $(MAKE) -k --no-print-directory flat-timing; \
 	step "utilization and Vt" $(MAKE) --no-print-directory vt-report; \
 	step "utilization and Vt on bad inputs" $(MAKE) --no-print-directory vt-report-bad; \
+	step "tile views against the tile's timing" $(MAKE) --no-print-directory check-views; \
+	step "tile views check on an early view" $(MAKE) --no-print-directory check-views-bad; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

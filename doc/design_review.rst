@@ -391,9 +391,17 @@ Findings of the top's timing runs
        timed with each load set before its extraction is read again gives
        387.2 and 640.2 ps. Every top run through top-21 took tile-10c's
        views, 22 to 43 ps early on that arc.
-     - None in the flow yet: the views stage times the tile (its clock
-       summary) before it writes the model, which gives the closer view;
-       the tile of the ``make signoff`` run of 27 December has such views.
+     - The views stage times the tile (its clock summary) before it
+       writes the model, which gives the closer view; the tile of the
+       ``make signoff`` run of 27 December has such views.
+       ``tools/check_views.tcl`` (``make check-views``, a step of
+       ``make signoff``) compares every output's clock-to-output rise in
+       each corner's view with the tile's own timing at the tables' first
+       and last load, within 20 ps.
      - Probe sessions on that tile's final database (res_valid, SS;
-       runs/top-21-second-eco-round.rst). No check compares a view with
-       the tile's own timing; open.
+       runs/top-21-second-eco-round.rst). ``make check-views-bad``: the
+       slow view with its clock-to-output rises 10% early fails it (res_valid
+       -33.7 ps), as tile-10c's slow view does (150 of 266 pairs over,
+       worst -79.3 ps). On the new views it fails too, at 92.16 fF only:
+       scan_out[1] and scan_out[2] read 32.6 and 49.7 ps early at SS, and
+       25.0 and 47.1 ps at TT, and 23.7 and 53.6 ps at FF; open.

@@ -198,8 +198,23 @@ any timing query (the summary, or a report_checks) gives 392.8 ps; the tile
 timed with the load set before the extraction is read again gives 387.2 ps
 at 1.44 fF and 640.2 ps at 92.16 fF, and 382.6 ps unloaded. So tile-10c's
 views, which every top run through top-21 took, read that arc 22 to 43 ps
-early, and the new views 5.6 ps late to 15.6 ps early. No check in the flow
-compares a view with the tile's own timing.
+early, and the new views 5.6 ps late to 15.6 ps early.
+
+``tools/check_views.tcl`` now makes that comparison for every output with a
+clock-to-output table (133 on the tile), at the tables' first and last load
+(1.44 and 92.16 fF), within 20 ps (``make check-views``, each corner;
+``make check-views-bad``). Runs on the ``make signoff`` tile::
+
+    SS view            266 pairs, 2 over: scan_out[2] -32.6 ps and
+                       scan_out[1] -49.7 ps at 92.16 fF
+    TT view            266 pairs, 2 over: scan_out[2] -25.0 ps and
+                       scan_out[1] -47.1 ps at 92.16 fF
+    FF view            266 pairs, 2 over: scan_out[2] -23.7 ps and
+                       scan_out[1] -53.6 ps at 92.16 fF
+    SS view 10% early  fails (res_valid -33.7 ps at 1.44 fF)
+    tile-10c's SS view 150 of 266 pairs over, worst -79.3 ps
+
+So the check fails on the present views too, at the heaviest load only.
 
 ``make signoff``
 ================

@@ -92,8 +92,9 @@ Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and 
 SPEF per corner), `views-tile` (LEF and Liberty at SS, TT and FF, one session a corner), the same
 for the top, `handoff`, `check-floorplan`, and the project's own checks `check-scan` (gate-level
 shift through every chain), `check-xprop` (four-state reset check), `flat-timing` (both levels'
-netlists and parasitics in one sta session per mode and corner) and `vt-report` (utilization,
-Vt shares and TT leakage), each with a `-bad` target that must fail. Stages rerun only when the
+netlists and parasitics in one sta session per mode and corner), `vt-report` (utilization,
+Vt shares and TT leakage) and `check-views` (the tile's Liberty views against its own timing), each with a
+`-bad` target that must fail. Stages rerun only when the
 content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet (a run on 27 December built the tile to GDS, views and hand-off files, and had started the top's placement when recorded). CI places the top on views
 of the placed tile (`views-tile-placed`), since routing the tile takes over an hour.
 
@@ -204,8 +205,11 @@ of the placed tile (`views-tile-placed`), since routing the tile takes over an h
 - The tile's Liberty views depend on whether the views session timed the tile before write_timing_model (DR27):
   tile-10c's views, which every top run through top-21 took, read res_valid's clock-to-output at SS 22 to 43 ps
   early against the tile's own timing; the views stage's clock summary (since commit 5ee4fc9) times the tile first,
-  and the views of the `make signoff` run of 27 December read 5.6 ps late to 15.6 ps early. No check compares a
-  view with the tile's own timing (runs/top-21-second-eco-round.rst).
+  and the views of the `make signoff` run of 27 December read 5.6 ps late to 15.6 ps early there. `make check-views`
+  (`tools/check_views.tcl`, a step of `make signoff`) now compares every output's clock-to-output rise in each
+  corner's view with the tile's own timing at the tables' first and last load, within 20 ps; it fails on those
+  views at 92.16 fF only (scan_out[1] and scan_out[2], up to 53.6 ps early, at every corner), and `make check-views-bad` sees
+  it fail on a view 10% early (runs/top-21-second-eco-round.rst).
 - Own checks on routed databases: on tile-10c the scan shift, reset-state check and Vt report pass;
   flat timing of the routed hierarchy fails: top-14e-pre at SS setup -177.5 ps, hold -91.5 ps, at FF
   hold -71.2 ps, shift the same holds (runs/top-14f-eco.rst; top-12b: SS setup -87.5 ps, hold -91.8 ps);
