@@ -235,4 +235,6 @@ tile's sign-off and the top's stages were then started apart (the tile's
 ``signoff run -j 4`` and ``make views-top handoff-top NUM_CORES=12`` at
 909ef45), so that the top need not wait for the tile's sign-off; the top's
 first try at its placement was stopped when DR27 was found, and started
-again on the same views. Neither had ended when this record was written.
+again on the same views. The tile's sign-off ended with SIGNOFF PASS (27
+checks passed, 62 minutes, -j 4); the top's stages had reached global route
+when this record was written.

@@ -95,7 +95,7 @@ shift through every chain), `check-xprop` (four-state reset check), `flat-timing
 netlists and parasitics in one sta session per mode and corner), `vt-report` (utilization,
 Vt shares and TT leakage) and `check-views` (the tile's Liberty views against its own timing), each with a
 `-bad` target that must fail. Stages rerun only when the
-content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet (a run on 27 December built the tile to GDS, views and hand-off files, and had started the top's placement when recorded). CI places the top on views
+content of their inputs changes. `make signoff` chains both levels to GDS, the sign-off command at each level and the own checks; it has not been run whole yet (a run on 27 December built the tile to GDS, views and hand-off files, whose sign-off passes, SIGNOFF PASS with 27 checks, and had taken the top to global route when recorded). CI places the top on views
 of the placed tile (`views-tile-placed`), since routing the tile takes over an hour.
 
 ## Open items
