@@ -77,7 +77,9 @@
       "+test=reset_reg +reg_phase_ps=200",
       "+test=reset_both +seed=3 +reg_phase_ps=1900",
       "+test=edges",
-      "+test=single"
+      "+test=single",
+      "+test=force_hold",
+      "+test=status_edge,rdata_reset +reg_phase_ps=1100"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,7 +39,7 @@ reg [31:0] read_hold;
 
 // REQUEST HALF (reg_clk)
 wire req_start = !req_level && !ack_level_seen && !ack_sync && reg_req;
-wire ack_rise  = req_level && !ack_level_seen && ack_sync;
+wire ack_rise  = reg_run && req_level && !ack_level_seen && ack_sync;
 
 always @(posedge reg_clk) begin
     if (!reg_run) begin
@@ -71,8 +71,9 @@ always @(posedge reg_clk) begin
     end
 end
 
-// The acknowledge drops in the cycle either reset reaches its synchronizer.
-assign reg_ack   = ack_level_seen && reg_run;
+// The read word and the acknowledge change only together, at an edge that finds both resets
+// released; the edge after either reset reaches its synchronizer output clears the acknowledge.
+assign reg_ack   = ack_level_seen;
 assign reg_rdata = rdata_hold;
 
 // SYNCHRONIZERS

@@ -19,7 +19,8 @@ module result_merge #(
     output wire [127:0]  force_data,
 
     output reg           desc_taken,
-    output reg           force_taken
+    output reg           force_taken,
+    output wire          expect_forces
 );
 
 reg [127:0] merged;
@@ -41,6 +42,8 @@ always @(*) begin
 end
 
 wire any_valid = |group_valid;
+
+assign expect_forces = forces;
 
 // RESULT ORDER
 always @(posedge clk) begin

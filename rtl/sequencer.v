@@ -17,6 +17,7 @@ module sequencer #(
     output reg         atom_drained,
     input  wire        desc_taken,
     input  wire        force_taken,
+    input  wire        merge_forces,  // the merge still counts force results
 
     output reg  [15:0] issue_sched,   // cycle -1 of the broadcast
     output reg         issue_stall,
@@ -81,6 +82,7 @@ reg [6:0] step;          // setup word, settle count or drain step
 reg [4:0] desc_credit;
 reg [4:0] force_credit;
 reg       reading;       // a landed slot still has forces to read
+reg       forces_due;    // merge_forces one cycle late
 reg [3:0] read_tile;
 
 wire [4:0] rom_row;
@@ -115,7 +117,11 @@ assign pop_now = pop_word && !hold;
 assign busy    = (state != IDLE);
 
 // READS
-wire drain_go = (state == DRAIN) && (desc_credit != 5'd0);
+// The result merge tells descriptor beats from forces only by their count, so a drain step
+// waits until the merge has taken the last force of the previous batch. The last slot's reads
+// can still wait for queue credit when the next batch reaches its drain, or when a stopped
+// engine restarts.
+wire drain_go = (state == DRAIN) && (desc_credit != 5'd0) && !forces_due;
 wire read_go  = reading && (force_credit != 5'd0);
 
 // STATE
@@ -201,7 +207,9 @@ always @(posedge clk) begin
         read_tile    <= 4'd0;
         desc_credit  <= DESC_ENTRIES[4:0];
         force_credit <= FORCE_ENTRIES[4:0];
+        forces_due   <= 1'b0;
     end else begin
+        forces_due <= merge_forces;
         if (land_word && advance) begin
             reading   <= 1'b1;
             read_tile <= 4'd0;

@@ -61,6 +61,7 @@ wire          grad_done;
 wire          atom_drained;
 wire          desc_taken;
 wire          force_taken;
+wire          merge_forces;
 
 wire [15:0]   issue_sched;
 wire          issue_stall;
@@ -220,6 +221,7 @@ sequencer #(
     .atom_drained (atom_drained),
     .desc_taken   (desc_taken),
     .force_taken  (force_taken),
+    .merge_forces (merge_forces),
     .issue_sched  (issue_sched),
     .issue_stall  (issue_stall),
     .issue_const  (issue_const),
@@ -295,8 +297,9 @@ result_merge #(
     .force_valid (force_valid),
     .force_ready (force_ready),
     .force_data  (force_data),
-    .desc_taken  (desc_taken),
-    .force_taken (force_taken)
+    .desc_taken    (desc_taken),
+    .force_taken   (force_taken),
+    .expect_forces (merge_forces)
 );
 
 // CHANNEL STAGES

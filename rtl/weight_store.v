@@ -56,6 +56,8 @@ reg [95:0]         broadcast_row;
 integer row;
 integer lane;
 
+reg        status_busy;    // busy one cycle late
+
 wire stopped       = !enable && !busy;
 wire write_access  = acc_valid && acc_write;
 wire guarded_write = write_access && access_guarded;
@@ -96,12 +98,18 @@ always @(posedge clk) begin
 end
 
 // CONTROL AND STATUS
+// The count steps one edge after the sequencer's batch end, so the busy and stopped bits of
+// STATUS follow busy one cycle late and every field changes at the same edge.
+wire status_stopped = !enable && !status_busy;
+
 always @(posedge clk) begin
     if (!rst_n) begin
-        enable  <= 1'b0;
-        dropped <= 1'b0;
-        batches <= 16'd0;
+        enable      <= 1'b0;
+        dropped     <= 1'b0;
+        batches     <= 16'd0;
+        status_busy <= 1'b0;
     end else begin
+        status_busy <= busy;
         if (write_access && access_ctrl) begin
             enable <= acc_wdata[0];
         end
@@ -155,7 +163,7 @@ end
 always @(*) begin
     register_word = {{20{lane_word[11]}}, lane_word};
     register_word = register_word | ({32{access_ctrl}} & {31'd0, enable});
-    register_word = register_word | ({32{access_status}} & {batches, 13'd0, stopped, dropped, busy});
+    register_word = register_word | ({32{access_status}} & {batches, 13'd0, status_stopped, dropped, status_busy});
     register_word = register_word | ({32{access_rc2}} & rc2);
     register_word = register_word | ({32{access_rin}} & {16'd0, rin});
     register_word = register_word | ({32{access_invw}} & {16'd0, invw});

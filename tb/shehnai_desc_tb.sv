@@ -11,7 +11,8 @@ module shehnai_desc_tb;
   localparam int ATOM_BEATS = 8;
   localparam int BATCH_BEATS = TILES * ATOM_BEATS;
   localparam int WEIGHTS = 160;
-  localparam int MAX_BATCHES = 4;
+  localparam int MAX_BATCHES = 4;          // batches held in a case
+  localparam int MAX_RUN_BATCHES = 16;     // batches in a run, the case's batches repeated
   localparam int SLOT_CYCLES_PASS1 = 25;
   localparam int SLOT_CYCLES_PASS2 = 53;
   localparam int BATCH_FILL = 172;
@@ -19,13 +20,22 @@ module shehnai_desc_tb;
   localparam int TURNAROUND_DEFAULT = 64;
   localparam int TURNAROUND_SLOW = 400;
   localparam int ACCEPT_PERIOD_SLOW = 24;
+  localparam int SLOT63_FORCE = 63 * TILES;   // first force beat of the last slot in a pass
+  localparam int FORCE_HOLD_CYCLES = 2000;
+
+  // sweeps of a register read against a batch end and against a reset
+  localparam int STATUS_OFFSET_FIRST = 37;   // clk cycles after slot 62 of tile 0 left
+  localparam int STATUS_OFFSET_LAST = 42;
+  localparam int RDATA_RESET_FIRST_PS = 7000;   // after the request rises
+  localparam int RDATA_RESET_LAST_PS = 16000;
+  localparam int RDATA_RESET_STEP_PS = 100;
 
   // reset lengths and the edges until a reset shuts the ports
   localparam int RESET_MIN_CLK = 16;
   localparam int RESET_MIN_REG = 4;
   localparam int CORE_RESET_EFFECT_CLK = 3;
-  localparam int REG_RESET_EFFECT_REG = 3;
-  localparam int CORE_RESET_EFFECT_REG = 3;
+  localparam int REG_RESET_EFFECT_REG = 4;   // reg_ack may still rise at edge 2, so it is judged from edge 4
+  localparam int CORE_RESET_EFFECT_REG = 4;
 
   // register map
   localparam logic [15:0] ADDR_CTRL = 16'h0000;
@@ -96,8 +106,10 @@ module shehnai_desc_tb;
     .scan_out(scan_out)
   );
 
-  // The master is reset with the port, so its request drops at once.
-  assign reg_req = master_request & reg_rst_n;
+  // The master is reset with the port, so its request drops at once, unless a
+  // test keeps its request up through the reset.
+  logic master_holds;
+  assign reg_req = master_request & (reg_rst_n | master_holds);
 
   // CASE DATA
   logic [11:0] weight_mem [0:WEIGHTS-1];
@@ -115,10 +127,11 @@ module shehnai_desc_tb;
   real clk_period;
   real reg_period;
   real reg_phase;
+  real reg_slip;             // added once to a low phase of reg_clk
   logic [31:0] random_state;
   bit stress;
-  int turnaround [0:MAX_BATCHES-1];
-  int accept_period [0:MAX_BATCHES-1];  // cycles per atom on desc_*, 0 back to back
+  int turnaround [0:MAX_RUN_BATCHES-1];
+  int accept_period [0:MAX_RUN_BATCHES-1];  // cycles per atom on desc_*, 0 back to back
   int unsigned watchdog_cycles;
 
   // TRAFFIC STATE
@@ -130,21 +143,25 @@ module shehnai_desc_tb;
   int force_position;
   int expected_end_batch;    // sinks fail on a beat of this batch or later
   int atoms_described;
-  int unsigned gradient_due [0:MAX_BATCHES*TILES-1];
+  int unsigned gradient_due [0:MAX_RUN_BATCHES*TILES-1];
   int feed_gap;
   int grad_gap;
   int desc_ready_left;
   int desc_hold;
   int force_ready_left;
+  int force_hold_at;         // force position whose beat is held on the port, -1 for none
+  int force_hold_left;
+  int unsigned force_hold_start;
   bit checking;
 
   // per-batch port times
-  int unsigned pass1_first_cycle [0:MAX_BATCHES-1];
-  int unsigned pass1_last_cycle [0:MAX_BATCHES-1];
-  int unsigned pass2_first_cycle [0:MAX_BATCHES-1];
-  int unsigned pass2_last_cycle [0:MAX_BATCHES-1];
-  int unsigned desc_first_cycle [0:MAX_BATCHES-1];
-  int unsigned force_last_cycle [0:MAX_BATCHES-1];
+  int unsigned pass1_first_cycle [0:MAX_RUN_BATCHES-1];
+  int unsigned pass1_last_cycle [0:MAX_RUN_BATCHES-1];
+  int unsigned pass2_first_cycle [0:MAX_RUN_BATCHES-1];
+  int unsigned pass2_last_cycle [0:MAX_RUN_BATCHES-1];
+  int unsigned desc_first_cycle [0:MAX_RUN_BATCHES-1];
+  int unsigned force_last_cycle [0:MAX_RUN_BATCHES-1];
+  realtime slot62_force_time [0:MAX_RUN_BATCHES-1];   // edge at which slot 62 of tile 0 left
 
   // reset tracking
   int core_reset_age;
@@ -206,6 +223,10 @@ module shehnai_desc_tb;
     forever begin
       #(reg_period / 2.0);
       reg_clk = ~reg_clk;
+      if (!reg_clk && reg_slip > 0.0) begin
+        #(reg_slip);
+        reg_slip = 0.0;
+      end
     end
   end
 
@@ -270,6 +291,8 @@ module shehnai_desc_tb;
         fail("reg_ack rose with no request pending");
       if (reg_ack === 1'b1 && reg_ack_seen === 1'b0 && core_reset_age_reg + 1 >= CORE_RESET_EFFECT_REG && rst_n === 1'b0)
         fail("reg_ack rose while the core is in reset");
+      if (core_reset_age_reg + 1 >= CORE_RESET_EFFECT_REG && rst_n === 1'b0 && reg_ack !== 1'b0)
+        fail("reg_ack high while the core is in reset");
     end
   end
 
@@ -297,6 +320,9 @@ module shehnai_desc_tb;
   always @(posedge reg_clk) begin
     if (checking && reg_ack === 1'b1 && reg_ack_seen === 1'b1 && reg_rdata !== rdata_held)
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_held, reg_rdata));
+    if (checking && reg_rdata !== rdata_held && !(reg_ack === 1'b1 && reg_ack_seen === 1'b0))
+      fail($sformatf("reg_rdata changed from %h to %h without a rising reg_ack (reg_ack %b)",
+                     rdata_held, reg_rdata, reg_ack));
     rdata_held <= reg_rdata;
   end
 
@@ -351,7 +377,20 @@ module shehnai_desc_tb;
   function automatic logic [63:0] feed_word(input int position);
     int batch;
     batch = position / BATCH_ENTRIES;
-    return nbr_mem[batch * PASS_ENTRIES + position % PASS_ENTRIES];
+    return nbr_mem[(batch % case_batches) * PASS_ENTRIES + position % PASS_ENTRIES];
+  endfunction
+
+  // A run longer than its case repeats the case's batches, and so their results.
+  function automatic logic [127:0] desc_word(input int position);
+    return desc_mem[position % (case_batches * BATCH_BEATS)];
+  endfunction
+
+  function automatic logic [127:0] grad_word(input int position);
+    return grad_mem[position % (case_batches * BATCH_BEATS)];
+  endfunction
+
+  function automatic logic [127:0] force_word(input int position);
+    return force_mem[position % (case_batches * PASS_ENTRIES)];
   endfunction
 
   // FITTING ENGINE
@@ -405,9 +444,9 @@ module shehnai_desc_tb;
     beat = desc_position % ATOM_BEATS;
     if (batch >= expected_end_batch)
       fail($sformatf("extra descriptor beat %h after %0d batches", desc_data, expected_end_batch));
-    if (desc_data !== desc_mem[desc_position])
+    if (desc_data !== desc_word(desc_position))
       fail($sformatf("descriptor batch %0d atom %0d beat %0d: got %h expected %h",
-                     batch, atom, beat, desc_data, desc_mem[desc_position]));
+                     batch, atom, beat, desc_data, desc_word(desc_position)));
   endtask
 
   always @(posedge clk) begin
@@ -426,7 +465,7 @@ module shehnai_desc_tb;
           grad_valid <= 1'b0;
         end else if (atom < atoms_described && cycle + 1 >= gradient_due[atom]) begin
           grad_valid <= 1'b1;
-          grad_data <= grad_mem[grad_position];
+          grad_data <= grad_word(grad_position);
         end else begin
           grad_valid <= 1'b0;
         end
@@ -446,11 +485,13 @@ module shehnai_desc_tb;
         tile = force_position % TILES;
         if (batch >= expected_end_batch)
           fail($sformatf("extra force beat %h after %0d batches", force_data, expected_end_batch));
-        if (force_data !== force_mem[force_position])
+        if (force_data !== force_word(force_position))
           fail($sformatf("force batch %0d slot %0d tile %0d: got %h expected %h",
-                         batch, slot, tile, force_data, force_mem[force_position]));
+                         batch, slot, tile, force_data, force_word(force_position)));
         if (force_position % PASS_ENTRIES == PASS_ENTRIES - 1)
           force_last_cycle[batch] <= cycle;
+        if (force_position % PASS_ENTRIES == SLOT63_FORCE - TILES)
+          slot62_force_time[batch] = $realtime;
         force_position = force_position + 1;
       end
 
@@ -461,9 +502,24 @@ module shehnai_desc_tb;
           force_ready <= ~force_ready;
           force_ready_left = force_ready ? random_ready_low() : random_range(0, 60);
         end
+      end else if (force_hold_left > 0) begin
+        force_hold_left = force_hold_left - 1;
+        force_ready <= 1'b0;
       end else begin
         force_ready <= 1'b1;
       end
+    end
+  end
+
+  // The hold starts in the cycle in which the chosen beat first shows, so
+  // force_ready drops half a cycle after the edge, as from a sink whose ready
+  // looks at valid.
+  always @(negedge clk) begin
+    if (force_hold_at >= 0 && force_position == force_hold_at && force_valid === 1'b1 && rst_n === 1'b1) begin
+      force_ready <= 1'b0;
+      force_hold_left = FORCE_HOLD_CYCLES - 1;
+      force_hold_start = cycle;
+      force_hold_at = -1;
     end
   end
 
@@ -1083,6 +1139,230 @@ module shehnai_desc_tb;
     reg_expect(ADDR_STATUS, 32'h0001_0000 | STATUS_IDLE, 32'hffff_ffff);
   endtask
 
+  // Slot-63 force beats held on the port while the next batch starts, first
+  // with enable kept set, then across a stop and a restart.
+  task automatic test_force_hold();
+    logic [31:0] status;
+
+    if (case_batches < 4)
+      fail("the force hold needs a case of four batches");
+    bring_up();
+    feed_end = 4 * BATCH_ENTRIES;
+    expected_end_batch = 4;
+    force_hold_at = SLOT63_FORCE;
+    @(posedge reg_clk);
+    enable_engine(1'b1);
+
+    // enable kept set
+    while (force_hold_at >= 0)
+      @(posedge clk);
+    while (force_hold_left > 0)
+      @(posedge clk);
+    if (force_position != SLOT63_FORCE)
+      fail("a force beat moved while force_ready was low");
+    $display("batch 0: force beat %0d held for %0d cycles from cycle %0d, %0d descriptor beats of batch 1 out by then",
+             SLOT63_FORCE, FORCE_HOLD_CYCLES, force_hold_start, desc_position - BATCH_BEATS);
+
+    // enable cleared in batch 1, set again while its last forces are held
+    while (feed_position < BATCH_ENTRIES + PASS_ENTRIES + 64)
+      @(posedge reg_clk);
+    enable_engine(1'b0);
+    force_hold_at = PASS_ENTRIES + SLOT63_FORCE;
+    while (force_hold_at >= 0)
+      @(posedge clk);
+    @(posedge reg_clk);
+    do begin
+      reg_read_word(ADDR_STATUS, status);
+    end while (status[2] !== 1'b1);
+    if (status !== (32'h0002_0000 | STATUS_IDLE))
+      fail($sformatf("status %h at the stop after batch 1, expected %h", status, 32'h0002_0000 | STATUS_IDLE));
+    enable_engine(1'b1);
+    if (force_hold_left == 0 || force_position != PASS_ENTRIES + SLOT63_FORCE)
+      fail("enable was set again only after the held force beats had left");
+    $display("batch 1: force beat %0d held from cycle %0d, enable set again at cycle %0d",
+             SLOT63_FORCE, force_hold_start, cycle);
+    while (force_hold_left > 0)
+      @(posedge clk);
+    if (force_position != PASS_ENTRIES + SLOT63_FORCE)
+      fail("a force beat moved while force_ready was low");
+
+    while (feed_position < 3 * BATCH_ENTRIES + 64)
+      @(posedge reg_clk);
+    enable_engine(1'b0);
+    wait_forces(4);
+    finish_batches(4);
+  endtask
+
+  // Places the reg_clk edge that first samples the request in the clk cycle
+  // that starts OFFSET edges after slot 62 of tile 0 left on force_data. The
+  // clock is stretched for it, which only moves its phase against clk.
+  task automatic read_status_at(input int batch, input int offset, output logic [31:0] status);
+    realtime target;
+    real lead;
+    while (force_position <= batch * PASS_ENTRIES + SLOT63_FORCE - TILES)
+      @(posedge clk);
+    target = slot62_force_time[batch] + (offset + 0.5) * clk_period;
+    @(posedge reg_clk);
+    lead = target - $realtime - 2.0 * reg_period;
+    if (lead < 0.0)
+      fail($sformatf("status read for batch %0d offset %0d comes too late to place", batch, offset));
+    reg_slip = lead - reg_period * $floor(lead / reg_period);
+    while ($realtime < target - reg_period - 0.01)
+      @(posedge reg_clk);
+    if ($realtime > target - reg_period + 0.01)
+      fail($sformatf("status read launched at %0t, not at %0t", $realtime, target - reg_period));
+    reg_read_word(ADDR_STATUS, status);
+  endtask
+
+  // One STATUS read per batch end, placed at every clk cycle of a window
+  // around it. Even batches end with enable kept set, odd ones at a stop.
+  task automatic test_status_edge();
+    logic [31:0] status;
+    logic [31:0] word_before;
+    logic [31:0] word_after;
+    string results [0:1];
+    int batches;
+    bit stop;
+
+    batches = 2 * (STATUS_OFFSET_LAST - STATUS_OFFSET_FIRST + 1);
+    if (batches > MAX_RUN_BATCHES)
+      fail("the status sweep needs more batches than the bench keeps");
+    bring_up();
+    feed_end = batches * BATCH_ENTRIES;
+    expected_end_batch = batches;
+    results[0] = "";
+    results[1] = "";
+    @(posedge reg_clk);
+    enable_engine(1'b1);
+
+    for (int b = 0; b < batches; b++) begin
+      stop = b % 2 == 1;
+      if (stop) begin
+        while (feed_position < b * BATCH_ENTRIES + PASS_ENTRIES + 64)
+          @(posedge reg_clk);
+        enable_engine(1'b0);
+      end
+
+      read_status_at(b, STATUS_OFFSET_FIRST + b / 2, status);
+      word_before = {16'(b), 16'h0} | STATUS_BUSY;
+      word_after = {16'(b + 1), 16'h0} | (stop ? STATUS_IDLE : STATUS_BUSY);
+      if (status !== word_before && status !== word_after)
+        fail($sformatf("status %h at the end of batch %0d (offset %0d), expected %h or %h",
+                       status, b, STATUS_OFFSET_FIRST + b / 2, word_before, word_after));
+      results[stop] = {results[stop], status === word_before ? "b" : "a"};
+
+      if (stop) begin
+        do begin
+          reg_read_word(ADDR_STATUS, status);
+        end while (status[2] !== 1'b1);
+        if (b + 1 < batches)
+          enable_engine(1'b1);
+      end
+    end
+    wait_forces(batches);
+    finish_batches(batches);
+
+    // both ends of the window must lie on either side of the batch end
+    $display("status at offsets %0d to %0d, b before and a after the batch end: %s with enable set, %s at a stop",
+             STATUS_OFFSET_FIRST, STATUS_OFFSET_LAST, results[0], results[1]);
+    for (int k = 0; k < 2; k++) begin
+      if (results[k][0] != "b" || results[k][results[k].len() - 1] != "a")
+        fail($sformatf("the status reads %s do not straddle the batch end", results[k]));
+    end
+  endtask
+
+  // Weight read whose request stays up until the acknowledge, whatever the
+  // resets do.
+  task automatic wait_ack_level(input logic level, input string message);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+      if (waited > 400)
+        fail(message);
+    end while (reg_ack !== level);
+  endtask
+
+  task automatic held_read(input int index, output bit early);
+    master_request <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= ADDR_WEIGHT + 16'(index);
+    reg_wdata <= '0;
+
+    wait_ack_level(1'b1, $sformatf("no acknowledge for the read of weight %0d", index));
+    early = rst_n !== 1'b1 || reg_rst_n !== 1'b1;
+    if (reg_rdata !== weight_word(index))
+      fail($sformatf("weight %0d read %h across a reset, expected %h", index, reg_rdata, weight_word(index)));
+    master_request <= 1'b0;
+
+    wait_ack_level(1'b0, $sformatf("reg_ack stuck high after the read of weight %0d", index));
+  endtask
+
+  // reg_rst_n, both resets or rst_n at every phase around the acknowledge of a
+  // read, for the minimum length. The reg_rdata monitor checks every edge.
+  task automatic test_rdata_reset();
+    string kinds [0:2];
+    int early_count [0:2];
+    int late_count [0:2];
+    realtime delay;
+    realtime length;
+    int index;
+    bit early;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      early_count[kind] = 0;
+      late_count[kind] = 0;
+    end
+    kinds[0] = "reg_rst_n";
+    kinds[1] = "both resets";
+    kinds[2] = "rst_n";
+    length = RESET_MIN_REG * reg_period;
+    if (length < RESET_MIN_CLK * clk_period)
+      length = RESET_MIN_CLK * clk_period;
+    bring_up();
+    master_holds = 1'b1;
+    index = 0;
+
+    for (int step = 0; step <= (RDATA_RESET_LAST_PS - RDATA_RESET_FIRST_PS) / RDATA_RESET_STEP_PS; step++) begin
+      delay = (RDATA_RESET_FIRST_PS + step * RDATA_RESET_STEP_PS) / 1000.0;
+      for (int kind = 0; kind < 3; kind++) begin
+        // a word unlike the last, so that a change shows
+        index = (index + 1) % WEIGHTS;
+        while (weight_word(index) === reg_rdata)
+          index = (index + 1) % WEIGHTS;
+
+        @(posedge reg_clk);
+        fork
+          held_read(index, early);
+          begin
+            #(delay);
+            if (kind != 2)
+              reg_rst_n = 1'b0;
+            if (kind != 0)
+              rst_n = 1'b0;
+            #(length);
+            reg_rst_n = 1'b1;
+            rst_n = 1'b1;
+          end
+        join
+        if (early)
+          early_count[kind] = early_count[kind] + 1;
+        else
+          late_count[kind] = late_count[kind] + 1;
+        repeat (4) @(posedge reg_clk);
+      end
+    end
+    master_holds = 1'b0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("%s: %0d reads acknowledged before the reset ended, %0d after", kinds[kind], early_count[kind], late_count[kind]);
+      if (early_count[kind] == 0 || late_count[kind] == 0)
+        fail($sformatf("the %s sweep does not cross the acknowledge", kinds[kind]));
+    end
+    reg_expect(ADDR_STATUS, STATUS_IDLE, 32'hffff_ffff);
+  endtask
+
   task automatic clear_state();
     cycle = 0;
     checking = 1'b0;
@@ -1102,10 +1382,14 @@ module shehnai_desc_tb;
     entries_in_stall = 0;
     gradients_in_stall = 0;
     force_ready_left = 0;
+    force_hold_at = -1;
+    force_hold_left = 0;
+    master_holds = 1'b0;
+    reg_slip = 0.0;
     core_reset_age = 0;
     reg_reset_age = 0;
     core_reset_age_reg = 0;
-    for (int b = 0; b < MAX_BATCHES; b++) begin
+    for (int b = 0; b < MAX_RUN_BATCHES; b++) begin
       turnaround[b] = TURNAROUND_DEFAULT;
       accept_period[b] = 0;
     end
@@ -1115,20 +1399,11 @@ module shehnai_desc_tb;
     $display("%0d cycles, %0d register accesses, longest access %0d cycles", cycle, register_accesses, access_cycles_max);
   endtask
 
-  // MAIN
-  initial begin
-    int seed;
+  task automatic run_test(input int seed);
     clear_state();
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "single";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = 32'h2545_f491 ^ seed;
-    void'(random_word());
-
     // Icarus cannot switch on a string, so the choices are if chains
-    if (test_name == "workload" || test_name == "slowfit")
+    if (test_name == "workload" || test_name == "slowfit" || test_name == "force_hold" || test_name == "status_edge")
       case_name = "workload";
     else if (test_name == "backpressure" || test_name == "regport")
       case_name = "stress";
@@ -1141,6 +1416,8 @@ module shehnai_desc_tb;
     watchdog_cycles = 60000;
     if (test_name == "workload" || test_name == "backpressure" || test_name == "reset_both")
       watchdog_cycles = 120000;
+    if (test_name == "status_edge")
+      watchdog_cycles = 2 * (STATUS_OFFSET_LAST - STATUS_OFFSET_FIRST + 1) * 6000 + 20000;
     load_case();
     $display("test %s, case %s (%0d batches), clk %0.3f ns, reg_clk phase %0.3f ns, seed %0d",
              test_name, case_name, case_batches, clk_period, reg_phase, seed);
@@ -1163,10 +1440,41 @@ module shehnai_desc_tb;
       test_edges();
     else if (test_name == "single")
       test_batches();
+    else if (test_name == "force_hold")
+      test_force_hold();
+    else if (test_name == "status_edge")
+      test_status_edge();
+    else if (test_name == "rdata_reset")
+      test_rdata_reset();
     else
       fail($sformatf("unknown test %s", test_name));
-
     report_totals();
+  endtask
+
+  // MAIN
+  // +test= may name several tests, separated by commas, which run in turn.
+  initial begin
+    string tests;
+    int seed;
+    int first;
+    clear_state();
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "single";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h2545_f491 ^ seed;
+    void'(random_word());
+
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        test_name = tests.substr(first, i - 1);
+        run_test(seed);
+        first = i + 1;
+      end
+    end
+
     if (!failed)
       $display("BENCH PASS");
     $finish;
