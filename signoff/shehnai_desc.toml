@@ -81,7 +81,7 @@ reason = "loaded in clk at the edge that raises the acknowledge level and held u
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through two-flop synchronizers in each clock that they reset"
+reason = "both resets are asynchronous to the clocks and enter only two-flop synchronizers, one in each clock that they reset, which take assertion and release alike"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

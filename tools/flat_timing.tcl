@@ -204,18 +204,6 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# SHIFT CONSTANT ON THE SCAN FLOPS
-# OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which leaves every
-# gated register unclocked in shift mode. The scan enable's constant is therefore moved from the
-# port to the scan flops, and the gates see it as a free signal, which they pass in either state.
-set icg_test_pins {}
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable] && [sta::pin_case_logic_value [sta::get_port_pin_warn scan_en $scan_enable]] eq "1"} {
-  unset_case_analysis $scan_enable
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
-  set icg_test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-  puts "flat: shift constant moved to the scan flops, [llength $icg_test_pins] clock gates left free"
-}
 # Port loads set after the parasitics were read are timed wrongly until the parasitics are read again.
 # Every file is read again, in the same order: the top's file read again alone left the nets across
 # the copies' pins partly annotated, the clock pins' among them (3,743 drivers on top-19 at SS), and
@@ -229,11 +217,6 @@ puts -nonewline $checks
 set stream [open $report_dir/flat_check_setup_${mode}_$corner.rpt w]
 puts $stream $checks
 close $stream
-# The clock gates' test pins, left free in shift mode, have no input delay and are no real endpoints.
-set exempt {}
-foreach pin $icg_test_pins {
-  dict set exempt [get_full_name $pin] 1
-}
 set unconstrained {}
 if {[regexp {There (?:is|are) \d+ unconstrained endpoints?\.?\n(.*)} $checks -> listed]} {
   foreach line [split $listed "\n"] {
@@ -241,7 +224,7 @@ if {[regexp {There (?:is|are) \d+ unconstrained endpoints?\.?\n(.*)} $checks -> 
     if {[regexp {^(Warning|Error)} $name]} {
       break
     }
-    if {$name ne "" && ![dict exists $exempt $name]} {
+    if {$name ne ""} {
       lappend unconstrained $name
     }
   }

@@ -10,8 +10,14 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST CONTROLS
-# Shift mode: scan enable high and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan enable high at every scan flop. The constant goes on the flops' SE pins, not on
+# the port, because a clock gate whose SE pin is held at 1 passes no clock edge in OpenSTA and would
+# leave every register behind it unclocked. The gates' SE pins stay free and their checks timed.
+# The synthesized netlist has no scan flops yet.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -26,6 +32,8 @@ set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # BROADCAST, LOAD AND RESULT PINS
 set edge_inputs [get_ports {bc_* ld_* res_sel rst_n}]

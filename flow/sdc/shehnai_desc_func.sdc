@@ -73,10 +73,10 @@ if {[info exists ::env(TEST_CONTROLS_FREE)]} {
 }
 
 # CLOCK CROSSINGS
-# Request, acknowledge and the reset-status bits pass through two-flop synchronizers, and the captured address, write data and read hold register are qualified by them, so each crossing needs only a bound on its wire delay, not a phase relation.
+# Request and acknowledge pass through two-flop synchronizers, each reset through a two-flop synchronizer in each clock, and the captured address, write data and read hold register are qualified by the request and acknowledge, so each crossing needs only a bound on its wire delay, not a phase relation.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# Same crossings in the other direction: acknowledge, rst_n status and the read hold register into reg_clk.
+# Same crossings in the other direction: the acknowledge, the read hold register and rst_n into reg_clk.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 

@@ -11,8 +11,14 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST CONTROLS
-# Shift mode: scan enable high and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan enable high at every scan flop. The constant goes on the flops' SE pins, not on
+# the port, because a clock gate whose SE pin is held at 1 passes no clock edge in OpenSTA and would
+# leave every register behind it unclocked. The gates' SE pins stay free and their checks timed.
+# The synthesized netlist has no scan flops yet.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -30,6 +36,8 @@ set_input_delay {*}$core -min 0 $core_chains
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 2000 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$port -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$port -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$port -max 2000 [get_ports {scan_out[8]}]
