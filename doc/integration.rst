@@ -12,8 +12,13 @@ the Shehnai-DESC interface specification.
 Hand-off views
 ==============
 
-The views come from the database after the Vt-mix ECO, and ``make`` builds
-them from a clean checkout.
+The views come from the final routed database of each level
+(``6_final.odb``), after the flow's ECO rounds on the routed database, and
+``make handoff`` builds them from a clean checkout. The targets
+``views-tile`` and ``views-top`` write the LEF and the Liberty models from
+that database with its extracted parasitics, in one OpenROAD session per
+corner (SS, TT and FF). The GDS, netlist and SPEF are copies of the files
+written from that database.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +107,10 @@ edge after ``rst_n`` is released.
 first neighbor entry of a new batch (pass 1, slot 0, tile 0) and, later,
 gradient beat 0 of atom 0 of that batch. The neighbor feed and the fitting
 engine must therefore be reset with ``rst_n``, or at least drop everything
-they hold and restart at that point. An old gradient beat would otherwise
-load into the new batch and shift all later atoms. ``reg_rst_n`` alone does
-not disturb the engine or the data ports.
+they hold and restart at that point, and offer the first entry and the first
+gradient beat of the new batch only after ``rst_n`` is released. An old
+gradient beat would otherwise load into the new batch and shift all later
+atoms. ``reg_rst_n`` alone does not disturb the engine or the data ports.
 
 Weights and constants keep their values through both resets and are
 undefined after power-up. They must be written once after power-up, with

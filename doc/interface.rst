@@ -357,14 +357,16 @@ Flow control
 ------------
 
 * ``nbr_ready`` is high whenever the input buffer has room, and the block
-  then takes one entry per cycle. Each tile queues at most two entries, so
-  the feed runs ahead of the tiles by two slots and then waits. Entries of
-  pass 2, and of the next batch, are taken as soon as there is room.
+  then takes one entry per cycle. Each tile queues at most two entries and
+  the input buffer two more, so the feed runs ahead of the tiles by 34
+  entries and then waits. Entries of pass 2, and of the next batch, are
+  taken as soon as there is room.
 * ``grad_ready`` opens for atom ``t`` 5 cycles after the top issues the
   last drain step of tile ``t``, which is before that atom's last
-  descriptor beat can leave. It closes after the 128th beat of the batch and
-  opens again at the next batch's drain. A gradient beat offered outside this
-  window waits.
+  descriptor beat can leave. Once open for an atom, ``grad_ready`` stays
+  high until that atom's eighth beat is taken. It closes after the 128th
+  beat of the batch and opens again at the next batch's drain. A gradient
+  beat offered outside this window waits.
 * ``desc_valid`` and ``force_valid`` come from the head registers of the
   output queues (17 and 9 entries).
 
@@ -468,18 +470,18 @@ Each access is one four-phase handshake in the ``reg_clk`` domain:
    it has seen ``reg_ack`` low.
 
 ``reg_addr`` is a word address. Every access is acknowledged, including
-those to unused addresses and writes that are dropped. Counted from the
-``reg_clk`` edge that first samples a new ``reg_req`` level, ``reg_ack``
-falls after edge 3 and rises after edge 3 or 4, and the master sees it one
-edge later. The rise takes the later edge for about a third of the phases of
-``clk`` against ``reg_clk``, because the ``clk`` half needs 5 ``clk`` edges
-to register the read word and raise its acknowledge. A synchronizer that
-resolves late adds one edge.
+those to unused addresses and writes that are dropped. Counting the
+``reg_clk`` edge that first samples a new ``reg_req`` level as edge 1,
+``reg_ack`` falls after edge 4 and rises after edge 4 or 5, and the master
+sees it one edge later. The rise takes the later edge for about half of the
+phases of ``clk`` against ``reg_clk``, because the ``clk`` half needs 5
+``clk`` edges to register the read word and raise its acknowledge. A
+synchronizer that resolves late adds one edge.
 
 A read returns the register as it was in the ``clk`` cycle before the access
 took effect. For a write, ``reg_rdata`` carries the value that the register
-held before the write. ``reg_rdata`` changes only when ``reg_ack`` rises and
-holds until the next acknowledge.
+held before the write, as a read would have returned it. ``reg_rdata``
+changes only when ``reg_ack`` rises and holds until the next acknowledge.
 
 Register map
 ------------
@@ -575,9 +577,10 @@ Access rules
   the batch in progress.
 * All registers can be read at any time, and a read has no side effect.
 * ``STATUS[0]`` is high from the first word of a batch to the word at which
-  the force of slot 63 lands in the tiles, and the batch count steps at that
-  word. Up to 16 force beats of that slot can still leave after ``STATUS``
-  shows the batch complete.
+  the force of slot 63 lands in the tiles. Every field of ``STATUS`` changes
+  at the same edge, one ``clk`` cycle after that word. Up to 25 force beats,
+  the last of slot 62 and all 16 of slot 63, can still leave after
+  ``STATUS`` shows the batch complete.
 
 Where requests meet
 ===================
@@ -596,7 +599,7 @@ cleared, the outcome depends on the ``clk`` cycle in which the access takes
 effect. Before the batch end the write is dropped, and after it the write
 lands. Which of the two happens is free. A master that needs the write to
 land waits until ``STATUS[2]`` reads 1, and can check ``STATUS[1]``
-afterwards. A write that lands while the last 16 force beats are still
+afterwards. A write that lands while the last force beats are still
 leaving does not change them.
 
 Enable cleared mid-batch
@@ -605,11 +608,11 @@ Enable cleared mid-batch
 The batch in progress completes. All its 128 descriptor beats and 1,024
 force beats leave, and the block takes all its neighbor entries and gradient
 beats. At the batch end ``STATUS[0]`` falls, ``STATUS[2]`` rises and the
-count steps, and no new batch starts. The last 16 force beats can leave
-after that. If enable is set again before the
-batch end, the next batch follows without a gap. A write that clears or
-sets enable in the cycle of the batch end decides either this batch end or
-the next one, and which of the two is free.
+count steps, and no new batch starts. The last force beats can leave
+after that. If enable is set again before the batch end, the next batch
+follows without a gap. A write that clears or sets enable in the cycle of
+the batch end decides either this batch end or the next one, and which of
+the two is free.
 
 Status read at a batch end
 --------------------------
@@ -624,8 +627,9 @@ Loads during a stall
 
 The stall does not stop ``nbr_*`` or ``grad_*``. A neighbor entry or gradient
 beat offered during a stall is taken whenever ready is high, and it is
-kept. Ready depends on room in the buffers and tile queues and on the
-gradient window, not on the stall.
+kept. Neither ready depends on the stall. ``nbr_ready`` depends on room in
+the input buffer and tile queues, and ``grad_ready`` on the gradient window
+alone.
 
 Back-pressure on the outputs
 ----------------------------
@@ -655,9 +659,12 @@ Requests across a reset
 * A register write that the ``clk`` half had already issued when a reset
   asserts lands whole. One that had not been issued does not land before
   the reset ends. No write updates part of a word.
-* ``reg_ack`` can rise at ``reg_clk`` edge 1 or 2 of a reset for an access
-  that completed before it, with valid data. From edge 3 it stays low until
-  the port has left reset.
+* Counting the first ``reg_clk`` edge that samples a reset low as edge 1,
+  ``reg_ack`` can still rise after edge 1 or 2 of either reset, together
+  with its read word, for an access that the ``clk`` half completed before
+  the reset. Edge 3 clears the request half, so ``reg_ack`` is low after
+  edge 3 and stays low until the port has left reset. ``reg_rdata`` changes
+  only when ``reg_ack`` rises.
 * A stream beat offered during ``rst_n`` is not taken from the third ``clk``
   edge on. Beats taken at edge 1 or 2, and beats held in the output queues,
   are discarded.

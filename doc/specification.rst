@@ -81,9 +81,9 @@ the hub register in cycle 1, a channel stage in cycle 2, the tile input
 register in cycle 3 and the lane operand register in cycle 4. All tiles see
 the same depth of 4.
 
-The channel stages were added after the first placement of the top, where
-the far tiles sat about 500 µm from the hub (see Known risks). There are five
-of them, each placed at a corner of the hub and serving the tiles around it:
+The far tiles sit about 500 µm from the hub (see Known risks), so five
+channel stages, each placed at a corner of the hub, serve the tiles around
+it:
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,9 @@ up. A plain OR is enough because a tile holds ``res_data`` at zero
 while ``res_valid`` is low, and one tile is selected at a time. A result therefore reaches the output queue two cycles
 later than with a single hub merge. The sequencer still reserves one queue
 entry when it issues a result step (DR5), since nothing between the issue
-and the queue can stall. It holds the first pass-2 words for the last
-gradient beat at pass-2 word 48 instead of 46, which the two extra cycles of
-the descriptor path call for. The tile reads its first gradient row at word
-52, so the batch length is unchanged.
+and the queue can stall. It holds pass 2 at word 48 for the last gradient
+beat, because the two extra cycles of the descriptor path delay every
+gradient beat as well. The tile reads its first gradient row at word 52.
 
 The stall freezes the compute pipeline of all tiles, including the pair
 unit and the compute-side write into the output register ``tile_out``. It
@@ -659,8 +658,8 @@ flight or in the cycle of a clear.
 Pass 2 may start before the last gradient beats have arrived. Beat ``b`` of
 a tile must reach the tile edge no later than together with the pass-2 word
 at time ``52 + b`` of slot 0, because ``GG 0`` first reads row 0 at time 52
-and each later row is read after it. The top holds word 46 until all 128
-beats are on the load bus, which keeps 6 words in hand.
+and each later row is read after it. The top holds word 48 until all 128
+beats are on the load bus, which keeps 4 words in hand.
 
 Throughput
 ==========
@@ -688,7 +687,7 @@ following run of words:
    * - Pass 2
      - up to the word at which the force of slot 63 lands, 3,522 words
    * - Gradient hold
-     - word 46 of slot 0 in pass 2 is held until the 128th gradient beat is
+     - word 48 of slot 0 in pass 2 is held until the 128th gradient beat is
        on the load bus, 34 stalled words at ``T_fn = 64``
 
 Pass 2 starts before the last gradient beats have arrived, as the section
@@ -705,14 +704,14 @@ takes:
 ::
 
    N_batch = 64*(c1 + c2) + G + 128 + T_fn + 8
-   G       = (S1 - 1)*c1 + (FS - 1)*c2 + FP + TAIL1 + 11 - E
+   G       = (S1 - 1)*c1 + (FS - 1)*c2 + FP + TAIL1 + 13 - E
    N_atom  = N_batch / 16
 
 Here ``S1 = 4`` is the stage count of pass 1, ``FS = 3`` and ``FP = 22`` are
-the stage and phase of the force capture, ``TAIL1 = 4`` and ``E = 46`` is
+the stage and phase of the force capture, ``TAIL1 = 4`` and ``E = 48`` is
 the pass-2 word that waits for the gradient. The 128 cycles are the drain,
-and the last 8 are the last atom's gradient beats. The constant 11 counts
-the clear, the two words to the last force landing, the 8 cycles from the
+and the last 8 are the last atom's gradient beats. The constant 13 counts
+the clear, the two words to the last force landing, the 10 cycles from the
 last drain word to the last descriptor beat at the port and one cycle to
 release the held word, less the held word itself. The formula holds for
 ``T_fn >= 30``. Below that, the gradient hold disappears and a batch takes
@@ -752,7 +751,7 @@ interface figures of the block, and the testbench models them:
 
 An engine that misses either figure costs its delay once for every atom that
 it holds up, because a held descriptor beat delays all later drain steps
-and pass 2 waits at word 46 for the last gradient beat:
+and pass 2 waits at word 48 for the last gradient beat:
 
 * A turnaround of ``T_fn + d`` on all atoms adds ``d`` cycles to the batch,
   once, because the gradients of earlier atoms overlap the drain.
@@ -964,23 +963,22 @@ raw reset at its new level. A metastable first stage can add one edge.
 
    * - Event
      - Edge
-   * - ``rst_n`` or ``reg_rst_n`` asserted: ``reg_ack`` forced low
-     - after ``reg_clk`` edge 2
-   * - request half cleared
+   * - ``rst_n`` or ``reg_rst_n`` asserted: ``reg_ack`` can still rise,
+       with its read word, for an access that the ``clk`` half completed
+       before the reset
+     - after ``reg_clk`` edge 1 or 2
+   * - request half cleared, ``reg_ack`` low from then until the port has
+       left reset
      - ``reg_clk`` edge 3
    * - ``reg_rst_n`` asserted: no access starts in the ``clk`` half
      - from ``clk`` edge 3
-   * - ``reg_rst_n`` released: a request is accepted
+   * - ``rst_n`` or ``reg_rst_n`` released: a request is accepted
      - ``reg_clk`` edge 3
    * - ``reg_rst_n`` released: the ``clk`` half can start an access
      - ``clk`` edge 3
-   * - ``rst_n`` released: ``reg_ack`` can rise
-     - after ``reg_clk`` edge 2
-
-An acknowledge that was already crossing when a reset asserted, for an
-access that the ``clk`` half had completed, can still raise ``reg_ack`` at
-``reg_clk`` edge 1 or 2 of the reset. Its ``reg_rdata`` is valid. After
-that, no acknowledge rises until the reset has been released.
+   * - ``rst_n`` or ``reg_rst_n`` released: ``reg_ack`` rises for a request
+       held through the release
+     - after ``reg_clk`` edge 6 or 7
 
 What each reset does
 --------------------
@@ -1052,9 +1050,12 @@ No port accepts a transfer while the logic behind it is in reset:
   reset. They are cleared straight from the synchronizer output, not one
   register later. A beat taken at edge 1 or 2 goes into logic that is about
   to be reset and is discarded with it.
-* ``reg_ack`` is low from the third ``reg_clk`` edge of either reset until
-  both halves of the port have left reset. It never rises without a
-  request.
+* Counting the first ``reg_clk`` edge that samples a reset low as edge 1,
+  ``reg_ack`` can still rise after edge 1 or 2 of either reset, together
+  with its read word, for an access that the ``clk`` half completed before
+  the reset. Edge 3 clears the request half, so ``reg_ack`` is low after
+  edge 3 and stays low until the port has left reset. ``reg_rdata`` changes
+  only when ``reg_ack`` rises. ``reg_ack`` never rises without a request.
 
 Floorplan
 =========
