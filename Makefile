@@ -312,30 +312,55 @@ flat-timing-bad: placed-views
 	echo "flat timing rejected every bad input"
 
 # UTILIZATION AND VT MIX
-# Cells by Vt flavour, utilization against the floorplan and TT leakage of each level's database.
+# Cells by Vt flavour, utilization against the floorplan and TT leakage of each level's closed database
+# and of its Vt-mix ECO database, which alone is held to the SLVT and RVT shares. A missing ECO database
+# fails. Every report runs even after a failure.
 VT_STAGE ?= 6_final
+VT_ECO_STAGE ?= 8_vt_eco
 VT_REPORT := $(OPENROAD) tools/vt_report.tcl
 
 vt-report:
-	LEVEL=desc_tile ODB=$(TILE)/$(VT_STAGE).odb $(VT_REPORT)
-	LEVEL=shehnai_desc TILE_VIEWS=$(TILE) ODB=$(TOP)/$(VT_STAGE).odb $(VT_REPORT)
+	@failed=0; \
+	LEVEL=desc_tile ODB=$(TILE)/$(VT_STAGE).odb $(VT_REPORT) || failed=1; \
+	LEVEL=desc_tile CLOSED_ODB=$(TILE)/$(VT_STAGE).odb ODB=$(TILE)/$(VT_ECO_STAGE).odb $(VT_REPORT) || failed=1; \
+	LEVEL=shehnai_desc TILE_VIEWS=$(TILE) ODB=$(TOP)/$(VT_STAGE).odb $(VT_REPORT) || failed=1; \
+	LEVEL=shehnai_desc TILE_VIEWS=$(TILE) CLOSED_ODB=$(TOP)/$(VT_STAGE).odb ODB=$(TOP)/$(VT_ECO_STAGE).odb $(VT_REPORT) || failed=1; \
+	[ $$failed -eq 0 ]
 
-# The report must fail on a missing or unreadable database, a macro without Liberty and a utilization outside its band.
+# The report must fail on a missing or unreadable database, a macro without Liberty, a utilization outside
+# its band, a missing Vt-mix ECO database and an ECO database over the SLVT share or under the RVT share.
+# The ECO databases are copies of the placed tile with masters swapped to another flavour
+# (tests/cases/vt_report_bad/swap_flavours.tcl). The first copy meets both shares and must pass, and
+# each bad one misses a single share from it.
+VT_BAD := $(TOP)/vt_bad
+VT_SWAP = env ODB_IN=$(2) ODB_OUT=$(VT_BAD)/$(1).odb $(3) \
+	$(OPENROAD) tests/cases/vt_report_bad/swap_flavours.tcl > $(VT_BAD)/$(1)_swap.log 2>&1 && \
+	grep "^after:" $(VT_BAD)/$(1)_swap.log || { tail -n 5 $(VT_BAD)/$(1)_swap.log; exit 1; }
+
 vt-report-bad: place-tile place-top
-	@mkdir -p $(TOP)/vt_bad
+	@mkdir -p $(VT_BAD)
+	@$(call VT_SWAP,shares_met,$(TILE)/3_2_detail_place.odb,FROM=SL TO=R FROM_AT_MOST=25)
+	@$(call VT_SWAP,slvt_over,$(VT_BAD)/shares_met.odb,FROM=R TO=SL TO_AT_LEAST=40)
+	@$(call VT_SWAP,rvt_under,$(VT_BAD)/shares_met.odb,FROM=R TO=L FROM_AT_MOST=30)
 	@bad() { \
 	  name=$$1; expected=$$2; shift 2; \
-	  if env "$$@" $(VT_REPORT) > $(TOP)/vt_bad/$$name.log 2>&1; then \
+	  if env "$$@" $(VT_REPORT) > $(VT_BAD)/$$name.log 2>&1; then \
 	    echo "vt_report passed with $$name"; return 1; \
 	  fi; \
-	  grep -E "^FAIL $$expected" $(TOP)/vt_bad/$$name.log || { echo "vt_report failed with $$name, but not on $$expected"; return 1; }; \
+	  grep -E "^FAIL $$expected" $(VT_BAD)/$$name.log || { echo "vt_report failed with $$name, but not on $$expected"; return 1; }; \
 	}; \
 	set -e; \
 	bad missing_database "inputs" LEVEL=desc_tile ODB=$(TILE)/missing.odb; \
 	bad unreadable_database "inputs" LEVEL=desc_tile ODB=$(TILE)/synth.v; \
 	bad macro_without_liberty "liberty" LEVEL=shehnai_desc ODB=$(TOP)/3_2_detail_place.odb; \
 	bad utilization_band "utilization" LEVEL=desc_tile ODB=$(TILE)/3_2_detail_place.odb SETTINGS=tests/cases/vt_report_bad/desc_tile_settings.tcl; \
-	echo "vt_report rejected every bad input"
+	bad missing_eco_database "inputs" LEVEL=desc_tile CLOSED_ODB=$(TILE)/3_2_detail_place.odb ODB=$(TILE)/missing_vt_eco.odb; \
+	bad slvt_over "shares" LEVEL=desc_tile CLOSED_ODB=$(TILE)/3_2_detail_place.odb ODB=$(VT_BAD)/slvt_over.odb; \
+	bad rvt_under "shares" LEVEL=desc_tile CLOSED_ODB=$(TILE)/3_2_detail_place.odb ODB=$(VT_BAD)/rvt_under.odb; \
+	LEVEL=desc_tile CLOSED_ODB=$(TILE)/3_2_detail_place.odb ODB=$(VT_BAD)/shares_met.odb $(VT_REPORT) > $(VT_BAD)/shares_met.log 2>&1 || \
+	  { grep -E "^FAIL" $(VT_BAD)/shares_met.log; echo "vt_report failed with shares_met"; exit 1; }; \
+	grep -E "^PASS shares" $(VT_BAD)/shares_met.log; \
+	echo "vt_report rejected every bad input and passed shares_met"
 
 # SCAN SHIFT AND RESET STATE
 # Chains are traced and shifted on gate netlists written from the databases; the top's chains run through

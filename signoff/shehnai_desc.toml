@@ -20,6 +20,25 @@ lef = "build/desc_tile/desc_tile.lef"
 gds = "build/desc_tile/6_final.gds"
 lib = { slow = "build/desc_tile/desc_tile_SS.lib", typical = "build/desc_tile/desc_tile_TT.lib", fast = "build/desc_tile/desc_tile_FF.lib" }
 
+# POWER
+# Feed points at the assumed bump grid. Each net's bumps stand on a 138.24 um grid (eight mesh pitches),
+# VDD from (10.24, 10.24), the middle of the first M8 and M9 strap pairs, and VSS half a pitch further in
+# x and y. A bump centre lies between a VSS and a VDD strap on M9, so its feed point is 1.6 um to the side,
+# on the centre line of its own net's strap. Bumps over the notch are left out, which leaves 18 a net.
+[power]
+sources.VDD = [
+  ["M9", 11.84, 10.24], ["M9", 150.08, 10.24], ["M9", 288.32, 10.24], ["M9", 426.56, 10.24], ["M9", 564.80, 10.24], ["M9", 703.04, 10.24],
+  ["M9", 11.84, 148.48], ["M9", 150.08, 148.48], ["M9", 288.32, 148.48], ["M9", 426.56, 148.48], ["M9", 564.80, 148.48], ["M9", 703.04, 148.48],
+  ["M9", 11.84, 286.72], ["M9", 150.08, 286.72], ["M9", 288.32, 286.72],
+  ["M9", 11.84, 424.96], ["M9", 150.08, 424.96], ["M9", 288.32, 424.96],
+]
+sources.VSS = [
+  ["M9", 77.76, 79.36], ["M9", 216.00, 79.36], ["M9", 354.24, 79.36], ["M9", 492.48, 79.36], ["M9", 630.72, 79.36], ["M9", 768.96, 79.36],
+  ["M9", 77.76, 217.60], ["M9", 216.00, 217.60], ["M9", 354.24, 217.60], ["M9", 492.48, 217.60], ["M9", 630.72, 217.60], ["M9", 768.96, 217.60],
+  ["M9", 77.76, 355.84], ["M9", 216.00, 355.84], ["M9", 354.24, 355.84],
+  ["M9", 77.76, 494.08], ["M9", 216.00, 494.08], ["M9", 354.24, 494.08],
+]
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["clk", "reg_clk"]

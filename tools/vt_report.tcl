@@ -1,5 +1,9 @@
 set level $::env(LEVEL)
 set odb $::env(ODB)
+# CLOSED_ODB names the closed database that ODB was made from by the Vt-mix ECO. Only then are the
+# shares judged, because timing is closed first with every flavour.
+set closed_odb [expr {[info exists ::env(CLOSED_ODB)] ? $::env(CLOSED_ODB) : ""}]
+set database [expr {$closed_odb eq "" ? "closed database" : "Vt-mix ECO database"}]
 if {[info exists ::env(SETTINGS)]} {
   set settings $::env(SETTINGS)
 } else {
@@ -34,11 +38,15 @@ foreach vt {LVT RVT SLVT} {
 if {[info exists ::env(TILE_VIEWS)]} {
   lappend liberty_files $::env(TILE_VIEWS)/desc_tile_$corner.lib
 }
-foreach file [concat $liberty_files [list $odb]] {
+foreach file $liberty_files {
   if {![file readable $file]} {
     puts "FAIL inputs: $file is missing"
     exit 1
   }
+}
+if {![file readable $odb]} {
+  puts "FAIL inputs: the $database $odb is missing"
+  exit 1
 }
 
 # DATABASE
@@ -98,6 +106,21 @@ set cell_area [expr {$area(SLVT) + $area(RVT) + $area(LVT)}]
 if {$cells == 0} {
   puts "FAIL cells: $odb holds no standard cells"
   exit 1
+}
+
+# VT SHARES
+proc share {part whole} {
+  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+set slvt_max 28.0
+set rvt_min 35.0
+set slvt_share [share $count(SLVT) $cells]
+set rvt_share [share $count(RVT) $cells]
+if {$closed_odb eq ""} {
+  set shares [format "SLVT %.1f%% of cells, RVT %.1f%% (no Vt limit on the closed database)" $slvt_share $rvt_share]
+} else {
+  set shares [format "SLVT %.2f%% of cells (at most %.0f%%), RVT %.2f%% (at least %.0f%%)" $slvt_share $slvt_max $rvt_share $rvt_min]
+  result shares [expr {$slvt_share <= $slvt_max && $rvt_share >= $rvt_min}] $shares
 }
 
 # CORE AREA
@@ -170,11 +193,8 @@ regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $power -> macro_leakage
 set own_leakage [expr {$leakage - $macro_leakage}]
 
 # REPORT
-proc share {part whole} {
-  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
-}
 set lines {}
-lappend lines "Cell mix and typical leakage of $odb"
+lappend lines "Cell mix and typical leakage of the $database $odb"
 lappend lines ""
 lappend lines [format "%-8s %8s %8s %12s %8s" flavour cells share "area (um2)" share]
 foreach name {SLVT RVT LVT} {
@@ -193,7 +213,7 @@ if {$count(macro)} {
   lappend lines [format "rows beside the macros and their halos %.1f um2, filled %.3f by cells and taps" $free_area $cell_utilization]
 }
 lappend lines "utilization band: $band"
-lappend lines [format "SLVT %.1f%% of cells (at most 28%% after the Vt ECO), RVT %.1f%% (at least 35%%)" [share $count(SLVT) $cells] [share $count(RVT) $cells]]
+lappend lines $shares
 lappend lines [format "leakage at TT %.1f uW of its own cells" [expr {$own_leakage * 1e6}]]
 if {$count(macro)} {
   lappend lines [format "leakage at TT %.1f uW in the macros' views" [expr {$macro_leakage * 1e6}]]
@@ -215,6 +235,24 @@ if {$count(macro) && [info exists ::env(TILE_VIEWS)]} {
     lappend lines "block leakage not summed: $tile_report is missing"
   }
 }
+
+# LEAKAGE AGAINST THE CLOSED DATABASE
+if {$closed_odb ne ""} {
+  set closed_report [file dirname $closed_odb]/reports/vt_[file rootname [file tail $closed_odb]].txt
+  if {[file readable $closed_report]} {
+    set stream [open $closed_report r]
+    set closed_text [read $stream]
+    close $stream
+    foreach pattern {{^SLVT \S+% of cells.*} {^leakage at TT .* of its own cells} {^block leakage at TT \S+ uW}} {
+      if {[regexp -line $pattern $closed_text closed_line]} {
+        lappend lines "closed database: $closed_line"
+      }
+    }
+  } else {
+    lappend lines "closed database not compared: $closed_report is missing"
+  }
+}
+
 set report_file [file dirname $odb]/reports/$report_name
 file mkdir [file dirname $report_file]
 set stream [open $report_file w]
