@@ -3,8 +3,8 @@ Runs
 ====
 
 Every run that decided something has a record beside this table. RTL freeze is
-declared at commit c141046, the RTL of top-14e; later RTL changes need a reason from a
-report, a review or a failing test. Figures are
+declared at commit c141046, the RTL of top-14e; the top's RTL changed since only at
+commit c58fc4e, for three failing testbench cases (top-26). Figures are
 at the slow corner (SS 0.63 V 100 C, 888 ps, 5% derates, 27 ps setup
 uncertainty) with scan flops and clock gates in, from the placed database
 with placement parasitics, unless a record says otherwise. A blank cell is a
@@ -563,3 +563,25 @@ stage that the run did not reach.
      - 
      - 
      - `top-21-second-eco-round.rst`
+   * - tile-11
+     - desc_tile
+     - tile-10c rebuilt by make from synthesis (8 threads): two ECO rounds, GDS, views
+     - +6.9 (extracted)
+     - 0
+     - +4.2 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 68,084
+     - 9,181.7 (cells)
+     - `top-26-rtl-repair.rst`
+   * - top-26
+     - shehnai_desc
+     - the present RTL (c58fc4e) on tile-11's views: synthesis; layout stages started
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,833 (synthesized)
+     - 5,227.4 (synthesized)
+     - `top-26-rtl-repair.rst`
