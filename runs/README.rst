@@ -576,12 +576,12 @@ stage that the run did not reach.
      - `top-26-rtl-repair.rst`
    * - top-26
      - shehnai_desc
-     - the present RTL (c58fc4e) on tile-11's views: synthesis; layout stages started
+     - the present RTL (c58fc4e) on tile-11's views: global route (tree stage SS setup -0.1, hold +12.5 SS, +4.8 FF); detailed route started
+     - -109.5 (global route)
+     - -15,474
+     - -23.9 (SS), -29.8 (FF)
+     - 787 (668 congested places)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 35,833 (synthesized)
-     - 5,227.4 (synthesized)
+     - 46,237
+     - 7,487.2 (cells)
      - `top-26-rtl-repair.rst`

@@ -116,10 +116,54 @@ within 20 ps.
 The tile's whole sign-off run under the new shift constraints
 (``signoff run signoff/desc_tile.toml -j 4``) and the top's stages
 (top-26: ``make views-top handoff-top NUM_CORES=12`` at commit 281c80f)
-were started at 05:23, after tile-11's views. The top's synthesis gave
-35,833 cells in the top module (5,227 um2, 47.5% in sequential cells). The
-top's sign-off, its flat timing in both modes and its static drop from the
-bump grid wait for its routed database.
+were started at 05:23, after tile-11's views.
+
+In the tile's sign-off, slack passed 30 of 30 items. Shift mode now times
+the registers behind the clock gates: its worst hold endpoints are
+accumulator row registers (``accumulators/row[4].value[87]`` +16.1 ps at
+SS, ``row[4].value[167]`` +4.2 ps at FF), and its worst setup check is a
+clock gate's (``accumulators/row[7].gate``, +7.44 ns at SS). Every other check that had ended when this was
+written passed (lock, placement, size, structure, design, equiv, grid, lvs,
+crossings, electrical, parasitics, corners, coverage, exceptions,
+constrained, clocks, sdc, power, routing, drc, ir); gatesim was still
+running its netlist runs of the new testbench.
+
+top-26 from its stages' reports, against top-25b (the present tree stage
+and global route on top-18's placement, the previous RTL and tile-10c's
+views)::
+
+                       top-26              top-25b
+    synthesis          35,833 cells in the top module (5,227 um2)
+    tree stage SS      setup -0.1 ps, hold +12.5 ps
+    tree stage FF      setup +142.7 ps, hold +4.8 ps
+    port registers     -11.0 to +39.2 ps   -19.7 to +33.3 ps, the force
+                       of the mean, 145    queue's head registers +0.2 to
+                       of 578 outside      +4.8 ps
+                       20 ps
+    global route       787 overflow,       676 congested places
+                       668 congested places
+    global route SS    setup -109.5 ps     setup -86.0 ps, hold +5.9 ps
+                       (TNS -15,474 ps),
+                       hold -23.9 ps
+    global route FF    hold -29.8 ps       hold -26.6 ps
+    cells              46,237 (7,487.2 um2 of cells) after the tree stage
+
+The worst setup paths at global route are the weight store's write enables
+(``access_row[1]`` to ``weight[15][11]``, -109.5 ps) and the ``nbr_data``
+inputs into the input buffer's head registers (-90.7 ps), the same families
+as in earlier tops; global route does no repair while it overflows. The force
+queue's head registers are again the latest port registers (+39 ps), so the
+branch taps that held them within 5 ps on top-18's placement did not on
+this one; the cause was not looked for. The tree stage's hold repair put
+1,858 buffers in. Its detailed route started at 06:18 at 12 threads and had
+not ended when this was written, so the top has no routed database, and its
+sign-off, flat timing in both modes and static drop from the bump grid were
+not run. The feed points of its sign-off configuration were checked on its
+power grid database: all 18 of each net lie on an M9 shape of their own
+net and of no other.
+
+.. image:: top-26-placement.png
+   :width: 600
 
 Not run here: the scan shift check, the reset-state check and the Vt report
 on tile-11; gate-level bench runs (sign-off's gatesim) of the new RTL.

@@ -20,11 +20,13 @@ neighbor entries and gradients, and merges the results.
 - Tile: tile-11, rebuilt from the present files by `make views-tile` at 8 threads, came out as tile-10c
   (the same ECO rounds of 67 and 11 changed cells; final SS setup +6.9 ps, hold +16.1 ps SS and
   +4.2 ps FF, 68,084 cells). tile-10c has SIGNOFF PASS (27 checks) under the previous shift
-  constraints; the whole sign-off run of tile-11 under the present ones was started when this was
-  written (runs/top-26-rtl-repair.rst).
-- Top: not signed off. top-26, the present RTL on tile-11's views, is synthesized (35,833 cells in the
-  top module) and was started through the layout stages at 12 threads when this was written. The last
-  routed top, top-21, is on the RTL before commit c58fc4e.
+  constraints. In the whole sign-off run of tile-11 under the present ones, slack (30 of 30 items,
+  shift mode now timing the registers behind the clock gates) and every other check that had ended
+  passed; its gatesim was still running when this was written (runs/top-26-rtl-repair.rst).
+- Top: not signed off. top-26, the present RTL on tile-11's views, has its tree (SS setup -0.1 ps,
+  hold +4.8 ps FF) and global route (787 overflow, SS setup -109.5 ps, hold -29.8 ps FF, before the
+  ECO rounds); its detailed route was running when this was written. The last routed top, top-21, is
+  on the RTL before commit c58fc4e.
 - The shift-mode constraints of both levels hold the scan enable at the scan flops' SE pins since
   commit 53b1ee2. Before that they held the port, and in OpenSTA a clock gate whose SE pin is held at
   1 passes no clock edge, so the registers behind the clock gates could go unclocked in the shift mode
@@ -44,7 +46,7 @@ neighbor entries and gradients, and merges the results.
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the Vt-mix ECO | SLVT at most 28%, RVT at least 35% | no Vt-mix ECO database yet; closed databases without a Vt limit: tile-10c 23.1% SLVT, 54.3% RVT, TT leakage 185.0 uW; top-14f 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top from feed points on M9 at the bump grid | tile 0.49% (fed over its M6 pins, tile-10c); top not yet measured from the bump grid (the 1.28% VDD and 2.01% VSS of top-12b were fed over every M9 strap) | tile-10c |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c under the previous shift constraints, tile-11 under the present ones running; top: not signed off, misses in `signoff/pending` | tile-10c, tile-11, top-21 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c under the previous shift constraints; tile-11 under the present ones: every check that had ended passed, gatesim running; top: not signed off, misses in `signoff/pending` | tile-10c, tile-11, top-21 |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
