@@ -124,9 +124,10 @@ accumulator row registers (``accumulators/row[4].value[87]`` +16.1 ps at
 SS, ``row[4].value[167]`` +4.2 ps at FF), and its worst setup check is a
 clock gate's (``accumulators/row[7].gate``, +7.44 ns at SS). Every other check that had ended when this was
 written passed (lock, placement, size, structure, design, equiv, grid, lvs,
-crossings, electrical, parasitics, corners, coverage, exceptions,
-constrained, clocks, sdc, power, routing, drc, ir); gatesim was still
-running its netlist runs of the new testbench.
+crossings, electrical, parasitics, corners, coverage, rtl, bench,
+exceptions, constrained, clocks, sdc, power, routing, drc, ir); mutants and
+gatesim (the netlist runs of the new testbench) were still running, and
+the checks that follow them had not run.
 
 top-26 from its stages' reports, against top-25b (the present tree stage
 and global route on top-18's placement, the previous RTL and tile-10c's
