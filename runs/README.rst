@@ -565,7 +565,7 @@ stage that the run did not reach.
      - `top-21-second-eco-round.rst`
    * - tile-11
      - desc_tile
-     - tile-10c rebuilt by make from synthesis (8 threads): two ECO rounds, GDS, views
+     - tile-10c rebuilt by make from synthesis (8 threads): two ECO rounds, GDS, views; whole sign-off run under the present shift constraints, SIGNOFF PASS (27 checks)
      - +6.9 (extracted)
      - 0
      - +4.2 (FF, extracted)

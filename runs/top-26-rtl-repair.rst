@@ -122,12 +122,15 @@ In the tile's sign-off, slack passed 30 of 30 items. Shift mode now times
 the registers behind the clock gates: its worst hold endpoints are
 accumulator row registers (``accumulators/row[4].value[87]`` +16.1 ps at
 SS, ``row[4].value[167]`` +4.2 ps at FF), and its worst setup check is a
-clock gate's (``accumulators/row[7].gate``, +7.44 ns at SS). Every other check that had ended when this was
-written passed (lock, placement, size, structure, design, equiv, grid, lvs,
-crossings, electrical, parasitics, corners, coverage, rtl, bench,
-exceptions, constrained, clocks, sdc, power, routing, drc, ir); mutants and
-gatesim (the netlist runs of the new testbench) were still running, and
-the checks that follow them had not run.
+clock gate's (``accumulators/row[7].gate``, +7.44 ns at SS). The run ended with SIGNOFF PASS
+(27 checks passed, 96 minutes at -j 4, beside top-26's stages), gatesim
+with the new testbench runs on the tile's netlists (20 of 20) among them::
+
+    PASS  gatesim      20 of 20 items passed, 5648 s
+    PASS  mutants      2 of 2 items passed, 5750 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS desc_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
 
 top-26 from its stages' reports, against top-25b (the present tree stage
 and global route on top-18's placement, the previous RTL and tile-10c's

@@ -12,17 +12,17 @@ neighbor entries and gradients, and merges the results.
 
 ## Status
 
-**Neither level is signed off on the present RTL and constraints.**
+**The tile has SIGNOFF PASS on the present RTL and constraints; the top is not signed off.**
 
 - RTL: frozen at commit c141046 and changed since only at commit c58fc4e, in the top's sequencer,
   weight store, register port and result merge, each change with a failing testbench run as its
   reason (runs/top-26-rtl-repair.rst). The tile's RTL is unchanged.
-- Tile: tile-11, rebuilt from the present files by `make views-tile` at 8 threads, came out as tile-10c
-  (the same ECO rounds of 67 and 11 changed cells; final SS setup +6.9 ps, hold +16.1 ps SS and
-  +4.2 ps FF, 68,084 cells). tile-10c has SIGNOFF PASS (27 checks) under the previous shift
-  constraints. In the whole sign-off run of tile-11 under the present ones, slack (30 of 30 items,
-  shift mode now timing the registers behind the clock gates) and every other check that had ended
-  passed; its mutants and gatesim were still running when this was written (runs/top-26-rtl-repair.rst).
+- Tile: tile-11, rebuilt from the present files by `make views-tile` at 8 threads, came
+  out as tile-10c (the same ECO rounds of 67 and 11 changed cells; final SS setup +6.9 ps, hold
+  +16.1 ps SS and +4.2 ps FF, 68,084 cells), and its whole sign-off run under the present shift
+  constraints gave SIGNOFF PASS (27 checks), with shift mode timing the registers behind the clock
+  gates (runs/top-26-rtl-repair.rst). The project's own check of its views misses at the tables'
+  last load (`make check-views`, `signoff/pending`).
 - Top: not signed off. top-26, the present RTL on tile-11's views, has its tree (SS setup -0.1 ps,
   hold +4.8 ps FF) and global route (787 overflow, SS setup -109.5 ps, hold -29.8 ps FF, before the
   ECO rounds); its detailed route was running when this was written. The last routed top, top-21, is
@@ -46,7 +46,7 @@ neighbor entries and gradients, and merges the results.
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the Vt-mix ECO | SLVT at most 28%, RVT at least 35% | no Vt-mix ECO database yet; closed databases without a Vt limit: tile-10c 23.1% SLVT, 54.3% RVT, TT leakage 185.0 uW; top-14f 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top from feed points on M9 at the bump grid | tile 0.49% (fed over its M6 pins, tile-10c); top not yet measured from the bump grid (the 1.28% VDD and 2.01% VSS of top-12b were fed over every M9 strap) | tile-10c |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-10c under the previous shift constraints; tile-11 under the present ones: every check that had ended passed, mutants and gatesim running; top: not signed off, misses in `signoff/pending` | tile-10c, tile-11, top-21 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-11 (27 checks) under the present constraints; top: not signed off, misses in `signoff/pending` | tile-11, top-21 |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
