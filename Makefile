@@ -65,8 +65,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile-placed cts-tile route-tile final-tile views-tile
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top
+.PHONY: synth-tile floorplan-tile place-tile views-tile-placed views-tile-cts cts-tile route-tile final-tile views-tile
+.PHONY: synth-top floorplan-top place-top cts-top droute-top route-top final-top views-top
 .PHONY: handoff-tile handoff-top handoff
 .PHONY: check-floorplan check-floorplan-bad ci signoff clean
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad
@@ -133,6 +133,16 @@ views-tile-placed: place-tile
 	$(call stage,$(TILE)/placed_views/desc_tile_FF.lib,$(TILE)/3_2_detail_place.odb flow/tcl/read_kit.tcl flow/tcl/placed_views.tcl flow/sdc/desc_tile_func.sdc,\
 	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/placed_views $(OPENROAD) flow/tcl/placed_views.tcl,4_placed_views_FF)
 
+# Views of the tile's tree-stage database with estimated wires, so that the top's stages can run while the
+# tile is routed (EARLY_VIEW_DIR below); the routed views replace them from extraction on.
+views-tile-cts: cts-tile
+	$(call stage,$(TILE)/cts_views/desc_tile_SS.lib,$(TILE)/4_cts.odb flow/tcl/read_kit.tcl flow/desc_tile/settings.tcl flow/tcl/cts_views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=SS VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/cts_views $(OPENROAD) flow/tcl/cts_views.tcl,4_cts_views_SS)
+	$(call stage,$(TILE)/cts_views/desc_tile_TT.lib,$(TILE)/4_cts.odb flow/tcl/read_kit.tcl flow/desc_tile/settings.tcl flow/tcl/cts_views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=TT VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/cts_views $(OPENROAD) flow/tcl/cts_views.tcl,4_cts_views_TT)
+	$(call stage,$(TILE)/cts_views/desc_tile_FF.lib,$(TILE)/4_cts.odb flow/tcl/read_kit.tcl flow/desc_tile/settings.tcl flow/tcl/cts_views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
+	  CORNER=FF VIEW_WITHOUT_DRIVERS=1 BUILD_DIR=$(TILE) VIEW_DIR=$(TILE)/cts_views $(OPENROAD) flow/tcl/cts_views.tcl,4_cts_views_FF)
+
 # Views of the routed tile with its extracted parasitics, one session a corner; the LEF comes from the slow one.
 views-tile: final-tile
 	$(call stage,$(TILE)/desc_tile_SS.lib,$(TILE)/6_final.odb $(TILE)/6_final_SS.spef flow/tcl/read_kit.tcl flow/tcl/views.tcl flow/tcl/clock_summary.tcl flow/sdc/desc_tile_func.sdc,\
@@ -153,30 +163,39 @@ synth-top:
 TILE_VIEW_DIR ?= $(TILE)
 TILE_VIEW_TARGET ?= views-tile
 TILE_VIEWS := $(TILE_VIEW_DIR)/desc_tile.lef $(TILE_VIEW_DIR)/desc_tile_SS.lib
+# The stages up to detailed route may take earlier views, so that they run while the tile is routed
+# (EARLY_VIEW_DIR=$(TILE)/cts_views EARLY_VIEW_TARGET=views-tile-cts, given on every make call of such a
+# build); extraction, the ECO rounds, the final stage and sign-off take TILE_VIEW_DIR's views.
+EARLY_VIEW_DIR ?= $(TILE_VIEW_DIR)
+EARLY_VIEW_TARGET ?= $(TILE_VIEW_TARGET)
+EARLY_VIEWS := $(EARLY_VIEW_DIR)/desc_tile.lef $(EARLY_VIEW_DIR)/desc_tile_SS.lib
 
-floorplan-top: synth-top $(TILE_VIEW_TARGET)
-	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/synth.v $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/top_floorplan.tcl flow/tcl/scan_swap.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_floorplan.tcl,2_1_floorplan)
+floorplan-top: synth-top $(EARLY_VIEW_TARGET)
+	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/synth.v $(EARLY_VIEWS) $(TOP_SCRIPTS) flow/tcl/top_floorplan.tcl flow/tcl/scan_swap.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(EARLY_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_floorplan.tcl,2_1_floorplan)
 	$(call stage,$(TOP)/2_2_power_grid.odb,$(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS) flow/tcl/top_power_grid.tcl,\
-	  TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_power_grid.tcl,2_2_power_grid)
+	  TILE_VIEWS=$(EARLY_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/top_power_grid.tcl,2_2_power_grid)
 
 place-top: floorplan-top
-	$(call stage,$(TOP)/3_1_global_place.odb,$(TOP)/2_2_power_grid.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/check_macros.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_place.tcl,3_1_global_place)
-	$(call stage,$(TOP)/3_2_detail_place.odb,$(TOP)/3_1_global_place.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_place.tcl flow/tcl/report_place.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/detail_place.tcl,3_2_detail_place)
+	$(call stage,$(TOP)/3_1_global_place.odb,$(TOP)/2_2_power_grid.odb $(EARLY_VIEWS) $(TOP_SCRIPTS) flow/tcl/global_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/check_macros.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(EARLY_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_place.tcl,3_1_global_place)
+	$(call stage,$(TOP)/3_2_detail_place.odb,$(TOP)/3_1_global_place.odb $(EARLY_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_place.tcl flow/tcl/report_place.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(EARLY_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/detail_place.tcl,3_2_detail_place)
 	$(call stage,$(TOP)/shehnai_desc_place.png,$(TOP)/3_2_detail_place.odb flow/tcl/save_picture.tcl,\
 	  $(PICTURE) PICTURE_ODB=$(TOP)/3_2_detail_place.odb PICTURE=$(TOP)/shehnai_desc_place.png $(OPENROAD_GUI) flow/tcl/save_picture.tcl,3_3_picture)
 
 cts-top: place-top
-	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TILE_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
+	$(call stage,$(TOP)/4_cts.odb,$(TOP)/3_2_detail_place.odb $(EARLY_VIEWS) $(EARLY_VIEW_DIR)/desc_tile_FF.lib $(EARLY_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/clock_tree.tcl flow/tcl/hold_repair.tcl flow/tcl/clock_balance.tcl flow/tcl/port_balance.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(EARLY_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/clock_tree.tcl,4_cts)
 
-route-top: cts-top
-	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/hold_repair.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
-	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
-	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(TILE_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/shehnai_desc/route_iterations flow/accept_violations.sh,\
-	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(TILE_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
+droute-top: cts-top
+	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(EARLY_VIEWS) $(EARLY_VIEW_DIR)/desc_tile_FF.lib $(TOP_SCRIPTS) flow/tcl/global_route.tcl flow/tcl/hold_repair.tcl flow/tcl/channel_report.tcl flow/tcl/report_timing.tcl flow/sdc/shehnai_desc_func.sdc,\
+	  TEST_CONTROLS_FREE=1 TILE_VIEWS=$(EARLY_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/global_route.tcl,5_1_global_route)
+	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(EARLY_VIEWS) $(TOP_SCRIPTS) flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/shehnai_desc/route_iterations flow/accept_violations.sh,\
+	  ROUTE_ITERATIONS_FILE=flow/shehnai_desc/route_iterations TILE_VIEWS=$(EARLY_VIEW_DIR) LEVEL=shehnai_desc BUILD_DIR=$(TOP) flow/accept_violations.sh $(TOP) shehnai_desc 5_2_detail_route $(OPENROAD) flow/tcl/detail_route.tcl,5_2_detail_route)
+
+# Extraction and the ECO rounds time the routed database on the views that sign-off reads.
+route-top: droute-top $(TILE_VIEW_TARGET)
 	$(call stage,$(TOP)/5_2_detail_route.spef,$(TOP)/5_2_detail_route.odb flow/tcl/read_kit.tcl flow/tcl/extract.tcl,\
 	  EXTRACT_FROM=5_2_detail_route TILE_VIEWS=$(TILE_VIEW_DIR) BUILD_DIR=$(TOP) $(OPENROAD) flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_2_detail_route.odb $(TOP)/5_2_detail_route.spef $(TILE_VIEWS) $(TILE_VIEW_DIR)/desc_tile_FF.lib $(TILE_VIEW_DIR)/desc_tile_clock_SS.txt $(TOP_SCRIPTS) flow/tcl/eco.tcl flow/tcl/hold_repair.tcl flow/tcl/port_balance.tcl flow/eco_route.sh flow/eco_round.sh flow/shehnai_desc/eco_rounds flow/shehnai_desc/eco_route_iterations flow/accept_violations.sh flow/tcl/detail_route.tcl flow/tcl/port_check.tcl flow/sdc/shehnai_desc_func.sdc,\
