@@ -43,7 +43,13 @@ if {[info exists macro_cluster_size]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # CONSTRAINTS ON THE TREE
-# The port budgets count from the mean clock arrival, which the SDC measures once the tree is built.
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read once the tree is built (at_mean_arrival). It is read, as sign-off reads it, after the wires
+# are estimated, and the wires are estimated again after it, since a port load set after them is not
+# seen until then. Read before them, the SDC picked its register on bare clock nets: on top-27's global
+# route database the force queue's head register, 948 ps late at SS against the mean's 874 ps, which put
+# nbr_data's setup at -129 ps where the register nearest the mean puts it at -55 ps.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]

@@ -16,15 +16,21 @@ set target $::env(ECO_TO)
 read_db $build/$source.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc flow/sdc/${level}_func.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The parasitics come first, then the SDC, then the parasitics again, as sign-off reads them: the SDC
+# picks the register nearest the mean clock arrival for the port budgets as it is read (at_mean_arrival),
+# and a port load set after the parasitics is not seen until they are read again (flow/tcl/clock_tree.tcl).
+foreach scene_corner $corners {
+  read_spef -corner $scene_corner $build/$source.spef
+}
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_func.sdc
+set_propagated_clock [all_clocks]
 foreach scene_corner $corners {
   read_spef -corner $scene_corner $build/$source.spef
 }

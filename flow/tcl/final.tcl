@@ -34,7 +34,12 @@ foreach spef_corner {SS TT FF} {
 }
 
 # SIGN-OFF CORNERS
-# The constraints come before the parasitics, since a load set after read_spef is timed wrongly.
+# The parasitics come first, then the SDC, then the parasitics again, as sign-off reads them: the SDC
+# picks the register nearest the mean clock arrival for the port budgets as it is read (at_mean_arrival),
+# and a port load set after the parasitics is not seen until they are read again (flow/tcl/clock_tree.tcl).
+foreach scene_corner $corners {
+  read_spef -corner $scene_corner $build/6_final_$scene_corner.spef
+}
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]

@@ -7,9 +7,9 @@ set build $::env(BUILD_DIR)
 read_db $build/4_cts.odb
 set_dont_use [get_lib_cells $dont_use_cells]
 source $platform/setRC.tcl
-set ::clock_tree_built 1
+# The router takes its clock nets from the constraints. Read here with ideal clocks, the SDC names no
+# reference register; it is read again once the route's wires are estimated (below).
 read_sdc flow/sdc/${level}_func.sdc
-set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 file mkdir $build/reports
@@ -41,6 +41,16 @@ if {$overflow} {
   }
   puts "global route: $overflow congested places left, see $congestion_report; route_overflow_allowed lets the stage go on"
 }
+
+# CONSTRAINTS ON THE ROUTE
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is
+# read (at_mean_arrival): read, as sign-off reads it, on the route's estimated wires, which are estimated
+# again after it, since a port load set after them is not seen until then (flow/tcl/clock_tree.tcl).
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
 # Not on a route that still overflows: the incremental route after the repair then rips up the
