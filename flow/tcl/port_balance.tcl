@@ -240,7 +240,12 @@ proc delay_port_registers {prefix clock_net pins} {
 # nearest tile clock pin, hang below a leaf whose parent comes 8 ps before the mean and whose
 # grandparent, 75 um above them, 41 ps before it. On top-18's placement at the tree stage, fed one level
 # up from a net 25 to 35 ps before the mean, they came 56 to 60 ps after it (a BUFx2 stage and its
-# estimated wire took about 83 ps). A group with neither is only reported.
+# estimated wire took about 83 ps). A net up the branch serves only where it also comes before the mean
+# by late_stage_ps_per_um for each um to the group, since one stage and its wire cost that much: on
+# top-27's tree, one stage took 99 ps from a net 118 to 136 um from its groups and 116 ps from one
+# 145 um away, whose three groups, 61 ps short of the mean there, stayed 48 to 55 ps late. A group
+# with neither is only reported.
+set ::late_stage_ps_per_um 0.7
 proc tile_clock_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -333,7 +338,8 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
       foreach tap [branch_clock_taps $net 6] {
         set distance [expr {abs([lindex $tap 2] - $cx) + abs([lindex $tap 3] - $cy)}]
         set tap_arrival [get_property [lindex $tap 1] arrival_max_rise]
-        if {$distance <= $reach * $units && [string is double -strict $tap_arrival] && $mean - $tap_arrival >= 60.0} {
+        if {$distance <= $reach * $units && [string is double -strict $tap_arrival] && \
+            $mean - $tap_arrival >= max(60.0, $::late_stage_ps_per_um * $distance / $units)} {
           set best $tap
           set best_distance $distance
           break
@@ -393,51 +399,55 @@ proc hang_late_port_registers {prefix tolerance reach estimate} {
   if {[llength $chains]} {
     refresh_balance_parasitics $estimate
   }
-  # Cut each chain back by the stages that it overshoots the mean by.
-  set hung {}
-  foreach entry $chains {
-    lassign $entry chain pins old_net old_arrival tap_name ends
-    set arrival [chain_arrival $pins]
-    set first [get_property [get_pins [[lindex $chain 0] getName]/Y] arrival_max_rise]
-    set last [get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise]
-    set stage_delay [expr {[llength $chain] > 1 ? ($last - $first) / ([llength $chain] - 1) : 25.0}]
-    set cut [expr {$arrival - $mean > $tolerance / 2.0 ? int(ceil(($arrival - $mean) / $stage_delay)) : 0}]
-    set cut [expr {min($cut, [llength $chain] - 1)}]
-    if {$cut > 0} {
-      set keep [lrange $chain 0 end-$cut]
-      set new_driver [[[lindex $keep end] findITerm Y] getNet]
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        $iterm disconnect
-        $iterm connect $new_driver
-      }
-      foreach buffer [lrange $chain end-[expr {$cut - 1}] end] {
+  # Cut each chain back, a stage a round, while its group comes more than half the tolerance after the
+  # mean. The stages left are spread again from the tap to the group: cut from its end alone, the chain
+  # left its last stage driving the rest of the way (force queue head registers on top-16's placement,
+  # 230 um from the pin: +58 ps after the cut of a chain aimed at the mean). Each stage left then drives
+  # a longer wire and takes longer, so the chain is measured again after every cut: on top-27's tree a
+  # single cut, aimed at the mean from the stages' delay before it (44 to 66 ps), left five of the
+  # force queue's head register groups +48 to +55 ps after the mean, where one stage fewer left their
+  # neighbours within 4 ps.
+  for {set round 0} {$round < 8} {incr round} {
+    set mean [register_mean]
+    set cut 0
+    set kept {}
+    foreach entry $chains {
+      lassign $entry chain pins old_net old_arrival tap_name ends
+      if {[llength $chain] > 1 && [chain_arrival $pins] - $mean > $tolerance / 2.0} {
+        set keep [lrange $chain 0 end-1]
+        set new_driver [[[lindex $keep end] findITerm Y] getNet]
+        foreach pin $pins {
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect $new_driver
+        }
+        set buffer [lindex $chain end]
         set out [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $out
+        set chain $keep
+        lassign $ends tx ty cx cy
+        set stages [llength $chain]
+        for {set i 0} {$i < $stages} {incr i} {
+          set fraction [expr {($i + 1.0) / $stages}]
+          [lindex $chain $i] setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
+        }
+        incr cut
       }
-      set chain $keep
-      # The stages left are spread again from the pin to the group: cut from its end alone, the chain
-      # left its last stage driving the rest of the way (force queue head registers on top-16's
-      # placement, 230 um from the pin: +58 ps after the cut of a chain aimed at the mean).
-      lassign $ends tx ty cx cy
-      set stages [llength $chain]
-      for {set i 0} {$i < $stages} {incr i} {
-        set fraction [expr {($i + 1.0) / $stages}]
-        [lindex $chain $i] setLocation [expr {round($tx + $fraction * ($cx - $tx))}] [expr {round($ty + $fraction * ($cy - $ty))}]
-      }
+      lappend kept [list $chain $pins $old_net $old_arrival $tap_name $ends]
     }
-    puts [format "clock balance: %d late port registers on %s (%+.1f ps) hung on %s through %d delay buffers" \
-      [llength $pins] $old_net [expr {$old_arrival - $mean}] $tap_name [llength $chain]]
-    lappend hung [list $pins $old_net]
-  }
-  if {[llength $chains]} {
+    set chains $kept
+    if {!$cut} {
+      break
+    }
+    puts "clock balance: round $round, $cut late port register chains cut by a stage"
     refresh_balance_parasitics $estimate
-    set mean [register_mean]
-    foreach entry $hung {
-      lassign $entry pins old_net
-      puts [format "clock balance: the registers from %s now %+.1f ps from the mean" $old_net [expr {[chain_arrival $pins] - $mean}]]
-    }
+  }
+  set mean [register_mean]
+  foreach entry $chains {
+    lassign $entry chain pins old_net old_arrival tap_name ends
+    puts [format "clock balance: %d late port registers on %s (%+.1f ps) hung on %s through %d delay buffers, now %+.1f ps from the mean" \
+      [llength $pins] $old_net [expr {$old_arrival - $mean}] $tap_name [llength $chain] [expr {[chain_arrival $pins] - $mean}]]
   }
 }
 
