@@ -585,3 +585,36 @@ stage that the run did not reach.
      - 46,237
      - 7,487.2 (cells)
      - `top-26-rtl-repair.rst`
+   * - top-27
+     - shehnai_desc
+     - the present RTL on tile-11's tree-stage views: global route, stopped in detailed route (the SDC had picked its port reference register on bare clock nets)
+     - -135.1 (global route)
+     - -28,291
+     - -32.5 (SS), -37.8 (FF)
+     - 583 (540 congested places)
+     - 
+     - 46,328
+     - 7,498.6 (cells)
+     - `top-28-port-reference.rst`
+   * - tile-12
+     - desc_tile
+     - tile-11 rebuilt with the SDC read after the parasitics (8 threads): two ECO rounds, GDS, views; whole sign-off run, SIGNOFF PASS (27 checks)
+     - +14.9 (extracted)
+     - 0
+     - +3.9 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 68,095
+     - 9,182.5 (cells)
+     - `top-28-port-reference.rst`
+   * - top-28
+     - shehnai_desc
+     - the present RTL, port reference on estimated wires, iterated late-register chains: routed on tile-12's tree-stage views, two ECO rounds, GDS, views and hand-off on tile-12's routed views
+     - -121.9 (extracted)
+     - -6,424.8
+     - -99.6 (SS), -40.3 (FF)
+     - 611 at global route (545 congested places)
+     - 1,648 (router; 456 after the first route)
+     - 50,143
+     - 7,818.8 (cells)
+     - `top-28-port-reference.rst`

@@ -17,16 +17,15 @@ neighbor entries and gradients, and merges the results.
 - RTL: frozen at commit c141046 and changed since only at commit c58fc4e, in the top's sequencer,
   weight store, register port and result merge, each change with a failing testbench run as its
   reason (runs/top-26-rtl-repair.rst). The tile's RTL is unchanged.
-- Tile: tile-11, rebuilt from the present files by `make views-tile` at 8 threads, came
-  out as tile-10c (the same ECO rounds of 67 and 11 changed cells; final SS setup +6.9 ps, hold
-  +16.1 ps SS and +4.2 ps FF, 68,084 cells), and its whole sign-off run under the present shift
-  constraints gave SIGNOFF PASS (27 checks), with shift mode timing the registers behind the clock
-  gates (runs/top-26-rtl-repair.rst). The project's own check of its views misses at the tables'
-  last load (`make check-views`, `signoff/pending`).
-- Top: not signed off. top-26, the present RTL on tile-11's views, has its tree (SS setup -0.1 ps,
-  hold +4.8 ps FF) and global route (787 overflow, SS setup -109.5 ps, hold -29.8 ps FF, before the
-  ECO rounds); its detailed route was running when this was written. The last routed top, top-21, is
-  on the RTL before commit c58fc4e.
+- Tile: tile-12, rebuilt from the present files by `make views-tile` at 8 threads (the SDC read after
+  the parasitics since commit 21c08c2), has final SS setup +14.9 ps, hold +18.8 ps SS and +3.9 ps FF,
+  68,095 cells, and its whole sign-off run under the present constraints gave SIGNOFF PASS (27 checks;
+  runs/top-28-port-reference.rst). The project's own check of its views misses at the tables' last load
+  (`make check-views` on tile-11's views, `signoff/pending`; not run on tile-12's).
+- Top: not signed off. top-28, the present RTL on tile-12's views, is routed with two ECO rounds and
+  handed off: extracted SS setup -121.9 ps, hold -99.6 ps SS and -40.3 ps FF, 1,648 router violations
+  left (1,224 shorts; 456 after the first route, before the ECO rounds). Its stages up to detailed
+  route ran on the tile's tree-stage views (`EARLY_VIEW_DIR`), its later stages on the routed views.
 - The shift-mode constraints of both levels hold the scan enable at the scan flops' SE pins since
   commit 53b1ee2. Before that they held the port, and in OpenSTA a clock gate whose SE pin is held at
   1 passes no clock edge, so the registers behind the clock gates could go unclocked in the shift mode
@@ -36,7 +35,7 @@ neighbor entries and gradients, and merges the results.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | tile-11 final, extracted: setup +6.9 ps SS, hold +4.2 ps FF; top-21 (previous RTL) in sign-off: setup -106.2 ps SS, hold -9.3 ps FF | tile-11, top-21 |
+| clock | 888 ps at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | tile-12 in sign-off: setup +14.9 ps SS, hold +3.9 ps FF; top-28 final, extracted: setup -121.9 ps SS, hold -99.6 ps SS, -40.3 ps FF | tile-12, top-28 |
 | tile cells | about 26,000 (sign-off size bar 78,000) | 65,123 synthesized (61,520 without buffers and ties) | tile-7 |
 | top cells of its own | about 14,000 (size bar 42,000) | 35,833 cells in the top module synthesized (present RTL) | top-26 |
 | lanes | 6 to 10 | 8 | testbench `FIGURE lanes` |
@@ -46,7 +45,7 @@ neighbor entries and gradients, and merges the results.
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the Vt-mix ECO | SLVT at most 28%, RVT at least 35% | no Vt-mix ECO database yet; closed databases without a Vt limit: tile-10c 23.1% SLVT, 54.3% RVT, TT leakage 185.0 uW; top-14f 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
 | static IR drop | 0.5% tile, 2.5% top from feed points on M9 at the bump grid | tile 0.49% (fed over its M6 pins, tile-10c); top not yet measured from the bump grid (the 1.28% VDD and 2.01% VSS of top-12b were fed over every M9 strap) | tile-10c |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-11 (27 checks) under the present constraints; top: not signed off, misses in `signoff/pending` | tile-11, top-21 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-12 (27 checks) under the present constraints; top: not signed off, misses in `signoff/pending` | tile-12, top-28 |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
 
@@ -98,18 +97,23 @@ run whole.
 
 Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 
-- The top of the present RTL (top-26) is not routed. The last routed top, top-21 on the RTL before
-  commit c58fc4e, kept 1,098 router violations (736 shorts) at the crossings between the hub and the
-  tile columns, where the feeds cross columns 1 and 4 with 340 to 453 nets against the plan's 200
-  (DR11). Its sign-off misses (setup, hold, port skew, clock-pin slew, slew) stand in `signoff/pending`
-  (runs/top-21-second-eco-round.rst).
+- top-28 keeps 1,648 router violations (1,224 shorts). Its first detailed route left 456; the first
+  ECO round's 3,890 new or changed cells (1,622 hold buffers, 812 slew buffers) took that to 1,943. At
+  global route, 416 of its 545 congested places were two nets routed straight across a tile, where no
+  horizontal layer is free; the feeds also cross columns 1 and 4 with more nets than the plan's 200
+  (DR11). Sign-off misses stand in `signoff/pending` (runs/top-28-port-reference.rst).
+- top-28's worst paths run between unnamed top-level registers (`_60732_` to `_60734_`) and the force
+  queue's head and fill registers: setup -121.9 ps, hold -99.6 ps at SS. Their clocks rose 47 to 72 ps
+  from the placement estimate to the global route; the cause was not traced.
 - The ECO round's repair sees no wire on the nets that it makes (EST-0027), so the round takes no BUFx2
-  or BUFx3 for setup and slew repair (top-21's worst setup path ran through such a buffer, 39.8 fF once
-  routed), and the top runs two rounds. No routed top has this yet.
-- The force queue's head registers sit out of every tile's reach and were clocked late (port skew 78.4 ps
-  against 44.4 ps on top-21). Their group is now fed from a net at least 60 ps before the mean (at the
-  tree stage of top-25b: +0.2 to +4.8 ps from the mean). No routed top has it yet, and clocking them at
-  the mean costs force_ready's setup into them (-15.2 ps in top-21's own view).
+  or BUFx3 for setup and slew repair, and the top runs two rounds.
+- The force queue's head registers sit out of every tile's reach and are fed from a net up their branch
+  through delay buffers, cut back a stage at a time (top-28's tree stage: +1.8 to +10.2 ps from the
+  mean). After top-28's first ECO round, 293 of 578 port registers lay outside 20 ps of the mean
+  (-18.6 to +41.9 ps).
+- The views stage, the project's check of the views and the Vt report read the SDC before the
+  parasitics, so the port reference register there is picked on bare clock nets; the flow's stages and
+  sign-off pick it on wires.
 - The tile's timing view has one clock-to-output table, from its late path, so every hold repair of the
   top takes an early derate of 0.80 on the tiles (`macro_hold_derate`), and flat timing stays the check
   of the paths across the tiles' pins. The views depend on a timing query before write_timing_model
@@ -117,8 +121,7 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   two scan outputs (`signoff/pending`).
 - No Vt-mix ECO stage exists, so `make vt-report` fails at both levels (`signoff/pending`). The closed
   databases meet both shares without a Vt limit.
-- The top's static drop has not been measured from the bump grid, since no top database exists after
-  the sign-off configuration gained the feed points.
+- The top's static drop from the bump grid: see `signoff/pending` (top-28).
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not. Six lanes would come nearer,
   but the schedule and the accumulator partition support eight lanes only.
