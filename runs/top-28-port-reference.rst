@@ -170,3 +170,24 @@ SS, TT and FF).
 Not run on top-28 in this session: flat timing, the drc, lvs and gatesim
 checks of sign-off, the scan shift and reset-state checks, the Vt report.
 The sign-off figures that were run are in the next section.
+
+Sign-off on top-28
+==================
+
+``signoff run signoff/shehnai_desc.toml --only slack,clocks,electrical,routing,ir,power -j 6``
+(worktree at 623e8be, out ``build/signoff/top28``)::
+
+    OPEN  slack       22 of 30: func setup -121.9 ps SS (130 endpoints,
+                      _60733_ into the force queue's head_data[11]); output
+                      setup -96.7 ps (open_pipe[2] to nbr_ready); hold
+                      -99.6 ps SS, -63.7 ps TT, -40.3 ps FF in both modes
+                      (force queue fill[0] into _60734_'s scan input);
+                      shift setup met
+    OPEN  electrical  7 of 13: 224 pins over the 320 ps slew limit at SS
+                      (worst 456.3 ps, wire7579), 11 at TT, 4 at FF
+    OPEN  clocks      14 of 16: port skew 102.4 ps SS, 54.9 ps TT against
+                      44.4 ps (open_pipe[2]); clock-pin slew met
+    PASS  power       4 of 4
+
+The routing and ir checks of this run had not ended when this record was
+written.

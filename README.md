@@ -77,13 +77,12 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 illegal macro or an unconnected supply), `signoff run --early` on the placed tile and on the top's
 netlist, the top through placement on views of the placed tile (`views-tile-placed`, since routing
 the tile takes hours), the floorplan check (and the same check on a deliberately wrong settings
-file, which must fail) and the model's self-checks. It prints `N passed, N failed`. A clean clone of commit 281c80f passed 10 of 10 steps in 40 minutes on this machine (4 flow
-threads, empty HOME, beside the tile's detailed route). The time goes mostly to the two placements,
+file, which must fail) and the model's self-checks. It prints `N passed, N failed`. A clean clone of commit 623e8be passed 10 of 10 steps in 19 minutes on this machine (4 flow threads, empty HOME, beside the top's sign-off run). The time goes mostly to the two placements,
 with the mutants running beside them.
 
 Other targets: `synth-tile`, `place-tile`, `cts-tile`, `route-tile` (global and detailed route,
 extraction, then two ECO rounds on the routed database that reroute only the nets on changed cells,
-`flow/eco_route.sh`), `final-tile` (GDS, netlist, SPEF per corner), `views-tile` (LEF and Liberty at
+`flow/eco_route.sh`), `final-tile` (GDS, netlist, SPEF per corner), `views-tile-cts` (views of the tile's tree-stage database, which the top's stages up to detailed route take with `EARLY_VIEW_DIR=build/desc_tile/cts_views EARLY_VIEW_TARGET=views-tile-cts`), `views-tile` (LEF and Liberty at
 SS, TT and FF from the final database, one session a corner), the same for the top, `handoff`,
 `check-floorplan`, and the project's own checks `check-scan` (gate-level shift through every chain),
 `check-xprop` (four-state reset check), `flat-timing` (both levels' netlists and parasitics in one
