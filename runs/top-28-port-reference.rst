@@ -189,5 +189,18 @@ Sign-off on top-28
                       44.4 ps (open_pipe[2]); clock-pin slew met
     PASS  power       4 of 4
 
-The routing and ir checks of this run had not ended when this record was
-written.
+    FAIL  ir          0 of 2: drop 12.29% VDD (86 mV at u_tile15, 324.2,
+                      447.5 um), 18.69% VSS (131 mV at u_tile13, 65.0, 447.1
+                      um) against 2.5%, fed at the 18 points a net of
+                      power.sources on M9 (static, ideal supplies)
+    OPEN  routing     4 of 34: cut shorts on V2, V3, V5 and V6, cut spacing
+                      (65 on V6), end-of-line keep-outs (92 on M6) among the
+                      items that fail
+    SIGNOFF FAIL shehnai_desc: failed ir; open routing, slack, clocks,
+    electrical (53 minutes at -j 6)
+
+This is the first drop of any top measured from the assumed bump grid; the
+earlier 1.28% (VDD) and 2.01% (VSS) of top-12b were fed over every M9 strap.
+Both worst points lie in the top row of tiles beside the notch. Why the drop
+is this high (the grid's straps, the feed points, the tiles' currents) was
+not examined.

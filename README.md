@@ -44,7 +44,7 @@ neighbor entries and gradients, and merges the results.
 | all cells placed | about 430,000 | about 1.08 million (16 x 64,439 + 47,246) | tile-8, top-4 |
 | tile outline | 60% utilization, channels at most 12 um | 119.61 um square at 60.0%, 129.6 um pitch, 9.99 um channels, die 777.6 x 518.4 um | tile-7, top-4 |
 | Vt mix after the Vt-mix ECO | SLVT at most 28%, RVT at least 35% | no Vt-mix ECO database yet; closed databases without a Vt limit: tile-10c 23.1% SLVT, 54.3% RVT, TT leakage 185.0 uW; top-14f 14.8% SLVT, 60.3% RVT, 3,106 uW with its tiles | tile-10c, top-14f |
-| static IR drop | 0.5% tile, 2.5% top from feed points on M9 at the bump grid | tile 0.49% (fed over its M6 pins, tile-10c); top not yet measured from the bump grid (the 1.28% VDD and 2.01% VSS of top-12b were fed over every M9 strap) | tile-10c |
+| static IR drop | 0.5% tile, 2.5% top from feed points on M9 at the bump grid | tile 0.49% (fed over its M6 pins, tile-10c); top from the assumed bump grid 12.29% VDD and 18.69% VSS, a miss (top-28) | tile-10c, top-28 |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS on tile-12 (27 checks) under the present constraints; top: not signed off, misses in `signoff/pending` | tile-12, top-28 |
 
 Figures name the run record under `runs/` that made them. `runs/README.rst` has the table of runs.
@@ -120,7 +120,8 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   two scan outputs (`signoff/pending`).
 - No Vt-mix ECO stage exists, so `make vt-report` fails at both levels (`signoff/pending`). The closed
   databases meet both shares without a Vt limit.
-- The top's static drop from the bump grid: see `signoff/pending` (top-28).
+- The top's static drop from the assumed bump grid misses 2.5% by far (12.29% VDD, 18.69% VSS on
+  top-28); the cause was not examined (`signoff/pending`).
 - The tile is more than twice its planned size (runs/tile-1-first-placement.rst). The locked planned
   count of 52,000 allows it, the requirements' estimate of 26,000 does not. Six lanes would come nearer,
   but the schedule and the accumulator partition support eight lanes only.
